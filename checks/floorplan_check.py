@@ -282,10 +282,10 @@ def check_macros(components, masters, srams, width, height, report):
 
     east = ROWS["east"]
     report.require("east row orientation", all(orient[k] == "N" for k in east), "N, pins south: " + str([orient[k] for k in east]))
-    report.require("east row place", all(notch_y - 4.0 <= box[k][3] <= notch_y for k in east)
+    report.require("east row place", all(notch_y - MACRO_MARGIN - 4.0 <= box[k][3] <= notch_y - MACRO_MARGIN for k in east)
                    and box[east[0]][0] >= notch_x + MACRO_MARGIN - 0.5 and box[east[0]][0] <= notch_x + MACRO_MARGIN + 1.0
                    and box[east[-1]][2] <= width - MACRO_MARGIN,
-                   "under the notch's south edge, from its corner: " + ", ".join(f"{k} x={box[k][0]:.1f}" for k in east))
+                   f"{MACRO_MARGIN} um under the notch's south edge, from its corner: " + ", ".join(f"{k} x={box[k][0]:.1f}" for k in east))
     top = ROWS["north_top"]
     report.require("north top row orientation", all(orient[k] == "N" for k in top), "N, pins south: " + str([orient[k] for k in top]))
     report.require("north top row place", all(height - MACRO_MARGIN - 4.0 <= box[k][3] <= height - MACRO_MARGIN for k in top)
@@ -297,6 +297,14 @@ def check_macros(components, masters, srams, width, height, report):
     report.require("north lower row place", all(notch_y <= box[k][1] <= notch_y + 4.0 for k in lower)
                    and box[lower[0]][0] > box[lower[1]][0] and box[lower[1]][0] >= MACRO_MARGIN,
                    "on the corner quadrant, res1 east of ss1: " + ", ".join(f"{k} x={box[k][0]:.1f}" for k in lower))
+    for kind, (x1, y1, x2, y2) in box.items():
+        edges = [x1, y1, width - x2, height - y2]
+        if x2 > notch_x:
+            edges.append(notch_y - y2)
+        if y2 > notch_y:
+            edges.append(notch_x - x2)
+        report.require(f"{kind} outline clearance", min(edges) >= MACRO_MARGIN - 1e-3,
+                       f"{min(edges):.2f} um to the L outline, notch edges included, at least {MACRO_MARGIN}")
     for row in ROWS.values():
         ordered = sorted(row, key=lambda k: box[k][0])
         gaps = [box[b][0] - box[a][2] for a, b in zip(ordered, ordered[1:])]

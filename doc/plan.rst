@@ -703,15 +703,18 @@ Both arms must hold their rows:
 - a row of three is 3 x 402.61 + 2 x 5 = 1,217.8 um long, and with 10 um at each end
   needs H >= 1,237.8 um;
 - the north stack is 2 x 219.77 + 160 = 599.5 um tall, with a channel of at least
-  160 um between the two pin edges, and with 10 um at each end needs
-  H/2 >= 619.5 um, that is H >= 1,239.1 um.
+  160 um between the two pin edges, and with 10 um to the north edge needs
+  H/2 >= 609.5 um, that is H >= 1,219.1 um. Its south edge stands on the line
+  y = H/2 of the corner quadrant, which is inside the L and needs no margin.
+- the east row's top edge keeps 10 um to the notch's south edge, which is the
+  outline and the PHY's boundary, so the east arm needs H/2 >= 229.8 um.
 
 Both rows therefore fit only with H of at least 1.24 mm, that is with at least
 0.490 mm\ :sup:`2` of standard cells at 52%. The first synthesis gives
 0.773 mm\ :sup:`2` (``synth_entries``) and H = 1,391.04 um, so the rows stand as
 planned. The rows of three have 153.2 um to spare, and the north stack's spare
-widens the channel to 236.0 um, of which 196.0 um lies outside the two halos
-(51 rows of 3.78 um). If a later synthesis gives H under 1.24 mm, the rows are
+widens the channel to 245.2 um, of which 205.2 um lies outside the two halos
+(54 rows of 3.78 um). If a later synthesis gives H under 1.24 mm, the rows are
 planned again before placement under the same three rules: every macro fits with
 its margins, every pin edge faces logic across its halo, and the results SRAMs take
 the places nearest the matcher.
@@ -743,40 +746,37 @@ the places nearest the matcher.
      - north lower, east
      - FS
      - 417.6
-     - 705.5
+     - 695.5
    * - ss1
      - north lower, west
      - FS
      - 10.0
-     - 705.5
+     - 695.5
    * - res2
      - east, west
      - N
      - 1,401.0
-     - 465.8
+     - 464.9
    * - res3
      - east, middle
      - N
      - 1,808.7
-     - 465.8
+     - 464.9
    * - ss3
      - east, east
      - N
      - 2,216.3
-     - 465.8
+     - 464.9
 
 The rows are anchored as follows: the east row 10 um east of the notch corner and
-10 um below the notch's south edge, the north top row 10 um from the notch's west
-edge and the north edge, and the north lower row 10 um from the west edge and 10 um
-above the corner quadrant. The 5 um gaps between macros and the margins to the
-outline carry hard placement blockages, because rows that narrow beside a macro get
-no tap cells.
-
-The placed block (``place_e6``) has these places to within 1 um, snapped to the
-site and row grids, except for two rows. Its floorplan puts the east row 3.25 um
-below the notch's south edge and the north lower row directly on the corner
-quadrant, which widens its channel to 245.2 um, and its floorplan check accepts
-both. The east row therefore keeps less than the 10 um margin to the notch.
+at least 10 um below the notch's south edge, the north top row 10 um from the
+notch's west edge and the north edge, and the north lower row 10 um from the west
+edge and directly on the corner quadrant. Places are snapped down to the 0.48 um
+site grid and the 3.78 um row grid, which puts the east row 10.8 um below the notch.
+The 5 um gaps between macros and the margins to the outline carry hard placement
+blockages, because rows that narrow beside a macro get no tap cells. The floorplan
+script stops, and the floorplan check fails, when any macro keeps less than 10 um
+to the L's outline, the notch's edges included.
 
 ::
 
@@ -784,7 +784,7 @@ both. The east row therefore keeps less than the 10 um margin to the notch.
          H  +-----------------------------------+
             | ss2         ss0         res0      |
             |           (pins south)            |     notch
-            | north arm, channel 236.0 um       |     (PHY, PLL)
+            | north arm, channel 245.2 um       |     (PHY, PLL)
             |           (pins north)            |
             | ss1         res1        mouth     |<- UTMI+, clocks
        H/2  |                                   +-----------------------------------+
@@ -808,7 +808,7 @@ north channel and those of ports 2 and 3 towards the east arm.
 Each port's lane sits at the south edge under its transceiver pins. Port p's pins are
 centred at x = (2p+1)W/8, that is at 347.8, 1,043.3, 1,738.8 and 2,434.3 um, so
 ports 0 and 1 lie in the corner quadrant and ports 2 and 3 in the east arm, where
-the east row leaves 465.8 - 20 = 445.8 um of rows below its halo. The hub
+the east row leaves 464.9 - 20 = 444.9 um of rows below its halo. The hub
 controller's sideband, the resets and scan stand on the west edge, with
 ``hub_sideband`` and the scan registers beside them.
 

@@ -62,8 +62,9 @@ proc snap {value grid direction} {
     return [format %.3f [expr {$cells * $grid}]]
 }
 
-# east row: under the notch from its corner outward, pins south
-set east_y [snap [expr {$notch_y - $sram_height}] $row_height down]
+# east row: under the notch from its corner outward, pins south; the notch's edges are the
+# outline too, so the row keeps the margin below its south edge
+set east_y [snap [expr {$notch_y - $margin - $sram_height}] $row_height down]
 set x [snap [expr {$notch_x + $margin}] $site_width up]
 foreach kind {res2 res3 ss3} {
     place_macro -macro_name [dict get $macros $kind] -location [list $x $east_y] -orientation R0 -exact
@@ -92,8 +93,16 @@ if {$channel < 160.0} {
 }
 foreach kind [dict keys $macros] {
     set box [[$block findInst [dict get $macros $kind]] getBBox]
-    if {[$box xMin] < [ord::microns_to_dbu $margin] || [$box xMax] > [ord::microns_to_dbu [expr {$width - $margin}]]} {
-        error "floorplan: $kind leaves less than $margin um to the outline"
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] x1 y1 x2 y2
+    set clear [expr {min($x1, $y1, $width - $x2, $height - $y2)}]
+    if {$x2 > $notch_x} {
+        set clear [expr {min($clear, $notch_y - $y2)}]
+    }
+    if {$y2 > $notch_y} {
+        set clear [expr {min($clear, $notch_x - $x2)}]
+    }
+    if {$clear < $margin - 1e-3} {
+        error "floorplan: $kind leaves [format %.2f $clear] um to the outline, under $margin um"
     }
 }
 
