@@ -2,10 +2,12 @@
 """Setup predictions of each stage against the routed, extracted slack.
 
 Reads the worst setup slack that synthesis, placement, the clock tree and
-global route predicted, and that of the routed block timed on its extraction,
-with the stage margins of the technology set-up. The routed slack must be no
-worse than the global-route prediction less its margin. Exits 0 when it holds,
-1 when it misses, 2 when an input cannot be read.
+global route predicted, and that of the routed block timed on its extraction
+before and after the ECO, with the stage margins of the technology set-up. The
+routed slack must be no worse than the global-route prediction less its margin,
+before the ECO as well as after it: the ECO repairs up to that floor, so only the
+figure before it shows whether the margin held. Exits 0 when both hold, 1 when
+either misses, 2 when an input cannot be read.
 """
 
 import argparse
@@ -15,6 +17,8 @@ import sys
 from pathlib import Path
 
 STAGES = ["synthesis", "placement", "clock_tree", "global_route"]
+HEADER = ["run", "stage", "predicted_wns_ns", "margin_ns", "routed_before_eco_ns", "routed_wns_ns",
+          "loss_before_eco_ns", "loss_ns", "within_margin", "eco_changed_wns"]
 
 
 class InputError(Exception):
@@ -65,7 +69,8 @@ def main():
     parser.add_argument("--placement", required=True, help="slack file of placement")
     parser.add_argument("--clock-tree", required=True, help="slack file after the clock tree")
     parser.add_argument("--global-route", required=True, help="slack file at global route")
-    parser.add_argument("--routed", required=True, help="slack file of the routed block on its extraction")
+    parser.add_argument("--before-eco", required=True, help="slack file of the routed block on its extraction, before the ECO")
+    parser.add_argument("--routed", required=True, help="slack file of the final block on its extraction")
     parser.add_argument("--margins", required=True)
     parser.add_argument("--run", required=True, help="name of the run, for the record")
     parser.add_argument("--record", help="CSV that gets one row per stage")
@@ -78,22 +83,27 @@ def main():
             "clock_tree": stage_slack(args.clock_tree),
             "global_route": stage_slack(args.global_route),
         }
+        before = stage_slack(args.before_eco)
         routed = stage_slack(args.routed)
         margin = margins(args.margins)
     except InputError as error:
         print(f"margin_check: {error}", file=sys.stderr)
         return 2
 
-    print(f"routed, extracted worst setup slack: {routed:+.3f} ns")
-    print("stage          predicted  margin   loss to routed")
+    changed = abs(routed - before) >= 0.0005
+    print(f"routed, extracted worst setup slack: {before:+.3f} ns before the ECO, {routed:+.3f} ns after it"
+          f" ({'changed by the ECO' if changed else 'unchanged by the ECO'})")
+    print("stage          predicted  margin   loss before ECO   loss after")
     for stage in STAGES:
+        loss_before = predicted[stage] - before
         loss = predicted[stage] - routed
-        print(f"{stage:<14} {predicted[stage]:+8.3f} {margin[stage]:7.3f} {loss:+8.3f}"
-              f"{'  over its margin' if loss > margin[stage] else ''}")
+        print(f"{stage:<14} {predicted[stage]:+8.3f} {margin[stage]:7.3f} {loss_before:+10.3f} {loss:+14.3f}"
+              f"{'  over its margin' if max(loss, loss_before) > margin[stage] + 0.0005 else ''}")
     floor = predicted["global_route"] - margin["global_route"]
-    held = routed >= floor
+    held = before >= floor and routed >= floor
     print(f"global route predicts {predicted['global_route']:+.3f} ns less its margin {margin['global_route']:.3f}: "
-          f"at least {floor:+.3f} ns; {'met' if held else 'MISSED'}")
+          f"at least {floor:+.3f} ns; before the ECO {'met' if before >= floor else 'MISSED'}, "
+          f"after it {'met' if routed >= floor else 'MISSED'}")
 
     if args.record:
         record = Path(args.record)
@@ -101,11 +111,14 @@ def main():
         with open(record, "a", newline="") as file:
             writer = csv.writer(file)
             if fresh:
-                writer.writerow(["run", "stage", "predicted_wns_ns", "margin_ns", "routed_wns_ns", "loss_ns", "within_margin"])
+                writer.writerow(HEADER)
             for stage in STAGES:
+                loss_before = predicted[stage] - before
                 loss = predicted[stage] - routed
-                writer.writerow([args.run, stage, f"{predicted[stage]:.3f}", f"{margin[stage]:.3f}", f"{routed:.3f}",
-                                 f"{loss:.3f}", "yes" if loss <= margin[stage] else "no"])
+                writer.writerow([args.run, stage, f"{predicted[stage]:.3f}", f"{margin[stage]:.3f}", f"{before:.3f}",
+                                 f"{routed:.3f}", f"{loss_before:.3f}", f"{loss:.3f}",
+                                 "yes" if max(loss, loss_before) <= margin[stage] + 0.0005 else "no",
+                                 "yes" if changed else "no"])
     return 0 if held else 1
 
 

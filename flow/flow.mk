@@ -140,7 +140,8 @@ margin-check: finish
 	python3 $(PROJECT_ROOT)/checks/margin_check.py --run $(RUN) --record $(PROJECT_ROOT)/runs/stage_margins.csv \
 		--synthesis $(FLOW_SYNTH)/results.txt --placement $(FLOW_BUILD)/reports/3_place_slack.txt \
 		--clock-tree $(FLOW_BUILD)/reports/4_cts_slack.txt --global-route $(FLOW_BUILD)/reports/5_1_grt_slack.txt \
-		--routed $(FLOW_BUILD)/reports/6_final_slack.txt --margins $(FLOW_MK_DIR)/setup/margins.csv
+		--before-eco $(FLOW_BUILD)/reports/6_eco_before_slack.txt --routed $(FLOW_BUILD)/reports/6_final_slack.txt \
+		--margins $(FLOW_MK_DIR)/setup/margins.csv
 
 # fits the layer capacitance of the technology set-up to the extraction of the routed block
 rc-fit: finish

@@ -44,6 +44,15 @@ The same folder holds stage slack files in which the routed block reads
 
   global route predicts +0.450 ns less its margin 0.167: at least +0.283 ns; MISSED
 
+Since the check also judges the routed block before the ECO, the folder holds a
+second pair, ``before_eco_slack.txt`` (+0.120 ns) and ``eco_slack.txt`` (+0.350 ns),
+in which only the figure before the ECO misses. With the margins of the time the
+script exited 1:
+
+::
+
+  global route predicts +0.450 ns less its margin 0.167: at least +0.283 ns; before the ECO MISSED, after it met
+
 A missing or unreadable file makes either script exit 2. The flow's own stops
 (an overflow left after global route, antenna violations after repair, an ECO
 that leaves a miss or a violation) were each seen on real runs, as the global

@@ -13,3 +13,5 @@ rc_r3,7105,-0.6,97.4,-3.0,met
 rc_r4,7320,-2.0,94.9,-4.1,missed
 rc_r5,7096,-0.5,96.1,-3.1,met
 flow_r13,7867,-1.0,95.1,-4.2,met
+flow_r14,7718,-1.0,95.9,-4.0,met
+flow_r15,7516,-0.9,95.6,-3.4,met

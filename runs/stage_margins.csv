@@ -1,29 +1,37 @@
-run,stage,predicted_wns_ns,margin_ns,routed_wns_ns,loss_ns,within_margin
-route_r3,synthesis,-0.811,0.417,0.792,-1.603,yes
-route_r3,placement,1.049,0.333,0.792,0.257,yes
-route_r3,clock_tree,1.030,0.250,0.792,0.238,yes
-route_r3,global_route,0.433,0.167,0.792,-0.359,yes
-route_r5,synthesis,-0.811,0.417,1.023,-1.834,yes
-route_r5,placement,1.049,0.333,1.023,0.026,yes
-route_r5,clock_tree,1.025,0.250,1.023,0.002,yes
-route_r5,global_route,1.018,0.167,1.023,-0.005,yes
-flow_r7,synthesis,-0.815,0.417,1.033,-1.848,yes
-flow_r7,placement,0.780,0.333,1.033,-0.253,yes
-flow_r7,clock_tree,1.037,0.250,1.033,0.004,yes
-flow_r7,global_route,0.895,0.167,1.033,-0.138,yes
-flow_r8,synthesis,-0.987,0.417,0.115,-1.102,yes
-flow_r8,placement,0.508,0.333,0.115,0.393,no
-flow_r8,clock_tree,1.060,0.250,0.115,0.945,no
-flow_r8,global_route,0.215,0.167,0.115,0.100,yes
-flow_r9,synthesis,-0.769,0.417,0.942,-1.711,yes
-flow_r9,placement,1.044,0.333,0.942,0.102,yes
-flow_r9,clock_tree,1.006,0.250,0.942,0.064,yes
-flow_r9,global_route,1.001,0.167,0.942,0.059,yes
-flow_r12,synthesis,-0.548,0.417,0.729,-1.277,yes
-flow_r12,placement,0.430,0.333,0.729,-0.299,yes
-flow_r12,clock_tree,1.052,0.250,0.729,0.323,no
-flow_r12,global_route,0.766,0.167,0.729,0.037,yes
-flow_r13,synthesis,-0.548,0.417,1.054,-1.603,yes
-flow_r13,placement,0.430,0.333,1.054,-0.624,yes
-flow_r13,clock_tree,1.052,0.250,1.054,-0.002,yes
-flow_r13,global_route,0.868,0.167,1.054,-0.186,yes
+run,stage,predicted_wns_ns,margin_ns,routed_before_eco_ns,routed_wns_ns,loss_before_eco_ns,loss_ns,within_margin,eco_changed_wns
+route_r3,synthesis,-0.811,0.417,,0.792,,-1.603,yes,
+route_r3,placement,1.049,0.333,,0.792,,0.257,yes,
+route_r3,clock_tree,1.030,0.250,,0.792,,0.238,yes,
+route_r3,global_route,0.433,0.167,,0.792,,-0.359,yes,
+route_r5,synthesis,-0.811,0.417,,1.023,,-1.834,yes,
+route_r5,placement,1.049,0.333,,1.023,,0.026,yes,
+route_r5,clock_tree,1.025,0.250,,1.023,,0.002,yes,
+route_r5,global_route,1.018,0.167,,1.023,,-0.005,yes,
+flow_r7,synthesis,-0.815,0.417,,1.033,,-1.848,yes,
+flow_r7,placement,0.780,0.333,,1.033,,-0.253,yes,
+flow_r7,clock_tree,1.037,0.250,,1.033,,0.004,yes,
+flow_r7,global_route,0.895,0.167,,1.033,,-0.138,yes,
+flow_r8,synthesis,-0.987,0.417,,0.115,,-1.102,yes,
+flow_r8,placement,0.508,0.333,,0.115,,0.393,no,
+flow_r8,clock_tree,1.060,0.250,,0.115,,0.945,no,
+flow_r8,global_route,0.215,0.167,,0.115,,0.100,yes,
+flow_r9,synthesis,-0.769,0.417,,0.942,,-1.711,yes,
+flow_r9,placement,1.044,0.333,,0.942,,0.102,yes,
+flow_r9,clock_tree,1.006,0.250,,0.942,,0.064,yes,
+flow_r9,global_route,1.001,0.167,,0.942,,0.059,yes,
+flow_r12,synthesis,-0.548,0.417,,0.729,,-1.277,yes,
+flow_r12,placement,0.430,0.333,,0.729,,-0.299,yes,
+flow_r12,clock_tree,1.052,0.250,,0.729,,0.323,no,
+flow_r12,global_route,0.766,0.167,,0.729,,0.037,yes,
+flow_r13,synthesis,-0.548,0.417,1.054,1.054,-1.603,-1.603,yes,no
+flow_r13,placement,0.430,0.333,1.054,1.054,-0.624,-0.624,yes,no
+flow_r13,clock_tree,1.052,0.250,1.054,1.054,-0.002,-0.002,yes,no
+flow_r13,global_route,0.868,0.167,1.054,1.054,-0.186,-0.186,yes,no
+flow_r14,synthesis,-0.548,0.417,1.028,1.028,-1.577,-1.577,yes,no
+flow_r14,placement,0.904,0.333,1.028,1.028,-0.124,-0.124,yes,no
+flow_r14,clock_tree,1.041,0.250,1.028,1.028,0.013,0.013,yes,no
+flow_r14,global_route,0.735,0.167,1.028,1.028,-0.293,-0.293,yes,no
+flow_r15,synthesis,-1.030,0.050,1.045,1.045,-2.075,-2.075,yes,no
+flow_r15,placement,0.931,0.050,1.045,1.045,-0.114,-0.114,yes,no
+flow_r15,clock_tree,1.095,0.050,1.045,1.045,0.050,0.050,yes,no
+flow_r15,global_route,0.823,0.050,1.045,1.045,-0.222,-0.222,yes,no
