@@ -9,6 +9,7 @@ all: lint bench
 
 
 include flow/flow.mk
+include flow/docs.mk
 include checks/checks.mk
 
 # rtl lint, with the kit's models as libraries and their own warnings waived

@@ -10,3 +10,4 @@ into ``build/doc/``.
 #. `Integration <integration.html>`_
 #. `Protocol models <protocol_models.html>`_
 #. `Design review <design_review.html>`_
+#. `Technology set-up <technology_setup.html>`_

@@ -9,6 +9,384 @@ routing logic stay outside the block, as in the hub architecture of the referenc
 presentation "USB 2.0 Hub Additions" (slides 7 and 8). The hub controller runs on
 ``clk_core``.
 
+The block is one flat hard block in the shape of an L. The PHY and its PLL stand in
+the notch of the L, next to the block's UTMI+ and clock pins. The chip routes over
+the block only on TopMetal2, which also carries the supply to the block's TopMetal1
+straps.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the signed-off layout into ``build/handoff/``,
+and ``make handoff-readback`` reads them back. What the read-back found is in the
+run record ``handoff``.
+
+.. list-table:: Views in build/handoff/
+   :header-rows: 1
+   :widths: 38 62
+
+   * - file
+     - contents
+   * - ``takahe_mtt.gds``
+     - the merged layout, cells and SRAMs included, as signed off
+   * - ``takahe_mtt.lef``
+     - the abstract of the L, class BLOCK, with the notch outside the block. The
+       signal pins stand on their layers and the VDD and VSS straps on TopMetal1 are
+       the supply pins. Metal1 to Metal5 and TopMetal1 are obstructed apart from the
+       pins. Nothing is drawn on TopMetal2 or in the notch.
+   * - ``takahe_mtt_func_slow.lib``, ``takahe_mtt_func_typ.lib``,
+       ``takahe_mtt_func_fast.lib``
+     - timing models of mode ``func`` at the three corners
+   * - ``takahe_mtt_shift_slow.lib``, ``takahe_mtt_shift_fast.lib``
+     - timing models of mode ``shift`` at the slow and fast corners
+   * - ``takahe_mtt.v``
+     - the netlist without supplies
+   * - ``takahe_mtt_pg.v``
+     - the netlist with VDD and VSS
+   * - ``takahe_mtt_slow.spef``, ``takahe_mtt_typ.spef``, ``takahe_mtt_fast.spef``
+     - parasitics at maximum, typical and minimum RC
+   * - ``takahe_mtt_func.sdc``, ``takahe_mtt_shift.sdc``
+     - the block's constraints in each mode, with the budgets of the pin table
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - corner
+     - supply
+     - cells
+     - SRAMs
+     - extraction
+   * - slow
+     - 1.08 V
+     - 125 C
+     - 125 C
+     - maximum RC
+   * - typ
+     - 1.20 V
+     - 25 C
+     - 25 C
+     - typical RC
+   * - fast
+     - 1.32 V
+     - -40 C
+     - -55 C
+     - minimum RC
+
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The timing models are extracted from the routed block at the fixed corners above.
+  They carry no on-chip variation beyond the block's own constraints, which derate
+  early paths by 0.95 and late paths by 1.05 and add the clock uncertainties given
+  under Clocks and resets.
+- The kit has the SRAM's fast view at -55 C only, so at the fast corner the SRAMs
+  are timed at -55 C and the cells at -40 C.
+- The slow and fast parasitics are one nominal extraction with its capacitance
+  scaled by 1.112 and 0.893, the spread of the kit's maximum and minimum rule sets,
+  and its resistance kept.
+- Mode ``shift`` has no model at the typical corner.
+- Power comes from one workload, the bench run ``workload`` with all four classic
+  buses busy, on the final netlist at the typical corner and without glitches
+  (36.0 mW in run ``signoff_r13``). The eight SRAMs drew 0.0045 mW together in that
+  workload (run ``signoff_full2``), while one write on every clk_core cycle would
+  cost each of them 2.8 mW (23.5 pJ a write in the typical Liberty).
+
+
+Outline
+-------
+
+The block's box is 2,782.08 x 1,391.04 um (W = 2H), and its origin is the box's
+south-west corner. The notch, the box's north-east quarter from (1,391.04, 695.52)
+to (2,782.08, 1,391.04), lies outside the block, which is the L of the other three
+quarters with an area of 1.5 H\ :sup:`2` = 2,902,488 um\ :sup:`2`. The rows of the
+core keep one row (3.78 um) from the north and south edges and 3.84 um from the
+west and east edges, and run up to the notch's edges. The corners come from the die
+and core areas of the flow's settings and from the floorplan script, which cuts the
+rows of the north arm at the notch.
+
+.. list-table:: Corners of the L (um)
+   :header-rows: 1
+
+   * - corner
+     - outline
+     - core rows
+   * - south-west
+     - (0, 0)
+     - (3.84, 3.78)
+   * - south-east
+     - (2,782.08, 0)
+     - (2,778.24, 3.78)
+   * - east arm, north-east
+     - (2,782.08, 695.52)
+     - (2,778.24, 695.52)
+   * - notch corner
+     - (1,391.04, 695.52)
+     - (1,391.04, 695.52)
+   * - north arm, north-east
+     - (1,391.04, 1,391.04)
+     - (1,391.04, 1,387.26)
+   * - north-west
+     - (0, 1,391.04)
+     - (3.84, 1,387.26)
+
+
+Pins
+----
+
+Every signal pin is a 2 x 0.4 um rectangle that ends on the outline.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - edge (in the pin table)
+     - layer, pitch
+     - pins
+   * - notch's west edge, from 10.08 um above the corner (notch west)
+     - Metal3, 4.2 um
+     - ``clk_core``, ``clk_utmi``, every ``utmi_`` pin
+   * - south edge (south)
+     - Metal2, 4.8 um
+     - every ``ds_`` pin, port p's seven pins centred at (2p+1)W/8
+   * - west edge, centred at H/4 (west)
+     - Metal3, 4.2 um
+     - every ``hc_`` pin, every ``scan_`` pin, ``rst_core_n``, ``rst_utmi_n``
+
+No pins stand on the north edge, the notch's south edge or the east edge.
+
+The pin table gives each pin's centre and the budget that the chip must meet in each
+mode, as maximum and minimum delay in ns against a clock. For an input, the maximum
+is the latest time after the clock edge at which the signal may settle at the pin,
+and the minimum is the earliest time at which it may start to change. For an
+output, the maximum is the time that the chip's path takes from the pin to its
+capturing register, that register's setup included, and the minimum is the least
+time that this path may take, less the register's hold. A budget marked pin counts
+from the clock edge at the block's clock pin. A budget marked mean counts from the
+edge as it reaches the block's registers on average, after the block's own clock
+insertion delay, which the timing models carry.
+
+Every input is assumed driven by ``sg13g2_buf_2`` and every output loaded with at
+most 20 fF, as the last column gives. ``scan_en`` and ``scan_mode`` are held by case
+analysis where the table gives a level. The resets are asynchronous and carry no
+budget for the chip. The block bounds its own path from each reset pin to every flop
+at 8.333 ns and checks no hold on it.
+
+The pin table and the chain table under Scan are generated from a routed layout and
+the constraints by ``make pin-table``. The pins stand in the same place in every
+layout.
+
+.. include:: pin_table.inc
+
+
+Keep-outs
+---------
+
+The notch belongs to the chip. The block has no cell or wire there, and its
+abstract leaves the notch outside the block. Over the L the block routes its signals
+on Metal1 to Metal5 and its supply straps on TopMetal1, and leaves TopMetal2 to the
+chip. The chip joins each signal pin at the outline, on the pin's layer.
+
+.. list-table:: Layers over the block
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - area
+     - the chip may
+     - the chip may not
+   * - the notch
+     - place the PHY and its PLL and route on every layer
+     -
+   * - the L
+     - route on TopMetal2 and lay its supply straps there, as in Supply
+     - route or place anything on Metal1 to Metal5 or TopMetal1
+
+The halos and placement blockages around the SRAMs lie inside the block and do not
+concern the chip. Every SRAM keeps at least 10 um to the L's outline, the notch's
+edges included, and the floorplan script stops, and the floorplan check fails, when
+one keeps less. The SRAMs nearest the PHY are the east row, whose top edges stand
+10.8 um below the notch's south edge, and res0, which ends 10.2 um west of the
+notch's west edge.
+
+.. list-table:: SRAM edges nearest the notch (floorplan script)
+   :header-rows: 1
+
+   * - macro
+     - edge
+     - derivation
+     - clearance
+   * - res2, res3, ss3 (east row)
+     - top, y = 684.71 um
+     - 695.52 - 10 - 219.77 = 465.75 um, snapped down to the 3.78 um rows, 464.94 um
+     - 10.81 um to the notch's south edge
+   * - res0 (north top row)
+     - east, x = 1,380.85 um
+     - 1,391.04 - 10 - 402.61 = 978.43 um, snapped down to the 0.48 um sites,
+       978.24 um
+     - 10.19 um to the notch's west edge
+
+Standard cells and signal wires stand up to the notch's edges, where the rows end.
+
+
+Supply
+------
+
+The block's supply pins are its VDD and VSS straps on TopMetal1. They are 3 um wide
+and run north to south, each net at a pitch of 60 um, with every VSS strap 30 um east
+of a VDD strap. West of the notch (x below 1391 um) the straps run from the south
+edge to y = 1387.5 um, and below the notch to y = 693.9 um, so the straps of the
+east arm are 690 um long. The SRAMs' VDDARRAY is joined to VDD inside the block, and
+the block uses no TopMetal2.
+
+.. list-table:: Supply straps on TopMetal1
+   :header-rows: 1
+
+   * - net
+     - strap centres
+     - straps
+   * - VDD
+     - x = 18.84 + 60k um, k = 0 to 45
+     - 23 west of the notch, 23 below it
+   * - VSS
+     - x = 48.84 + 60k um, k = 0 to 45
+     - 23 west of the notch, 23 below it
+
+The chip feeds these straps from TopMetal2 straps that run east to west across the
+block:
+
+- The VDD and VSS straps alternate, and the straps of each net are at most 300 um
+  apart. Their offset from the block is free.
+- Each TopMetal2 strap is at least 4 um wide.
+- TopVia2 fills every crossing of a TopMetal2 strap with a TopMetal1 strap of the
+  same net, with at least two cuts.
+
+The block's limit of 3% static drop on each rail (36 mV) is taken at the TopMetal1
+side of these crossings. The TopVia2 cuts and the chip's grid down to them are a
+separate share of the chip's budget, since the two add.
+
+
+Feed pitch
+~~~~~~~~~~
+
+At the workload's power of 35.8 mW (sign-off run ``signoff_full2``) each rail
+carries 29.8 mA. Over any 100 um of its length, the busiest strap of that run draws
+at most i = 2.42 uA per um through its vias, and a 3 um TopMetal1 strap has
+r = 0.021 / 3 = 7 mohm/um. Between two feeds P apart a strap adds at most
+i r P\ :sup:`2` / 8 to the drop of the via stacks and rails below it. Because the
+offset is free, a strap can also end up to P beyond its last feed, which adds up to
+i r P\ :sup:`2` / 2.
+
+The pitch is set by the number of feeds rather than by the drop. The straps of the
+east arm are 690 um long, so at any offset a pitch of 300 um crosses each of them at
+least twice, and a strap that loses one crossing is still fed. At P = 300 um the end
+term is 0.76 mV, and with the 0.45 mV of the stacks and rails (``signoff_full2``,
+fed over every strap) the bound is 1.2 mV.
+
+The sign-off configuration feeds each net at the worst offset of this rule, which
+``flow/feed_points.py offset`` finds from the via currents of a run: 4 um straps
+whose first crossing just misses the south ends of the straps, so that those ends
+lie 300 um from their first feed. ``flow/feed_points.py write`` turns the rule into
+the sources of ``signoff/takahe_mtt.power.toml``, one at the centre of each
+crossing.
+
+.. list-table:: Static drop at the rule's worst offset, run ``ir_feed_p300w``
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - worst place
+   * - VDD
+     - 1.03 mV (0.086%)
+     - south edge at x = 1108 um, about 300 um below the first crossing
+   * - VSS
+     - 0.85 mV (0.070%)
+     - south edge at x = 694 um, about 300 um below the first crossing
+
+Because the static drop grows in proportion to the current, the block meets its limit
+at this feed up to about 35 times the workload's current. The busiest crossing of run
+``ir_feed_p300w`` carries 1.07 mA, against 10 mA for each of its two TopVia2 cuts.
+
+
+Share of the drop
+~~~~~~~~~~~~~~~~~
+
+The sign-off configuration feeds the block at the rule's worst offset, so the whole
+sign-off run measures the block's share of the static drop. The chip adds its own
+drop down to the feed points, the TopVia2 cuts included.
+
+.. list-table:: The block's share of the static drop
+   :header-rows: 1
+
+   * - run
+     - layout
+     - drop at the feed points
+     - limit
+   * - ``signoff_r13``
+     - ``flow_r13``
+     - 0.074% (0.886 mV)
+     - 3% (36 mV) on each rail
+
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - source
+     - ``func``
+     - ``shift``
+     - uncertainty, setup and hold
+   * - ``clk_core``
+     - the PLL in the notch
+     - 120 MHz (8.333 ns)
+     - 25 MHz (40 ns)
+     - 0.25 ns and 0.05 ns
+   * - ``clk_utmi``
+     - the PHY
+     - 60 MHz (16.667 ns)
+     - 25 MHz (40 ns)
+     - 0.5 ns and 0.05 ns
+
+The two clocks are asynchronous, and both enter on the notch's west edge next to
+the corner. The block is timed with the uncertainties of the table, so a clock whose
+jitter exceeds them needs the block timed again with the larger figure.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 18 30 30 22
+
+   * - reset, active low
+     - a low level clears
+     - release
+     - in ``shift``
+   * - ``rst_core_n``
+     - the clk_core logic at once
+     - through two flops on ``clk_core``, and the logic acts from the third
+       clk_core edge
+     - reaches the flops directly
+   * - ``rst_utmi_n``
+     - the clk_utmi logic at once
+     - through two flops on ``clk_utmi``, and the logic acts from the third
+       clk_utmi edge
+     - reaches the flops directly
+   * - both together
+     - also the FIFO pointers between the domains
+     - each half on its own clock
+     - reaches the flops directly
+
+Both resets are asynchronous, and the release may come at any time because each
+domain synchronizes it. The other domain learns of a reset through a synchronizer.
+The clocks must run through the release. At power-up both resets must be low
+together, because only then are the FIFO pointers cleared, and they are held low
+until both clocks are stable. ``rst_utmi_n`` alone may follow the PHY's own reset.
+The FIFOs are then drained and the translator's state is kept. A packet that either
+reset cuts can reach the host or the core damaged, and the first packet after the
+release is correct, as given under Resets in the Interface chapter. In ``shift`` the
+synchronizers are bypassed, so the tester holds both resets high while shifting.
+
 
 Default pipe and TT requests
 ----------------------------
@@ -117,27 +495,6 @@ missed by two clk_core cycles for every further edge. The PHY's receive-end dela
 must meet this rule.
 
 
-Clocks and resets
------------------
-
-``clk_core`` (120 MHz) comes from the PLL in the notch and ``clk_utmi`` (60 MHz) from
-the PHY. They are asynchronous, and both enter on the notch's west edge next to the
-corner. In ``shift`` both carry 25 MHz test clocks.
-
-``rst_core_n`` and ``rst_utmi_n`` are active low and asynchronous. A low level
-resets the logic of its own domain at once, and the other domain learns of it
-through a synchronizer. The release may come at any time because each domain
-synchronizes it. The logic acts from the third edge of its clock after the release,
-so the clocks must run through the release. The FIFO pointers between the domains
-are cleared only while both resets are low, so at power-up both resets must be low
-together, and they are held low until both clocks are stable. ``rst_utmi_n`` alone
-may follow the PHY's own reset. The FIFOs are then drained and the translator's
-state is kept. A packet that either reset cuts can reach the host or the core
-damaged, and the first packet after the release is correct, as given under Resets
-in the Interface chapter. In ``shift`` the synchronizers are bypassed and the resets
-reach the flops directly, so the tester holds them high while shifting.
-
-
 Scan
 ----
 
@@ -163,106 +520,12 @@ The block is full scan with nine chains, eight on ``clk_core`` (``scan_in[7:0]``
 ``scan_en`` drives the shift enable of every scan flop and the test enable of every
 clock gate, and ``scan_mode`` bypasses the reset synchronizers. The chip must tie or
 drive both to 0 in functional operation. ``scan_out`` is tied low in the RTL and
-connected when the chains are stitched after placement. The chain lengths are
-known only then, and are delivered with the netlist.
+connected when the chains are stitched, by location, after placement. The chain
+lengths therefore belong to a layout. The table below comes from the chain record of
+the layout named in its title, and ``make pin-table`` makes it again from another
+layout's record.
 
-
-Supply
-------
-
-The block's supply pins are its VDD and VSS straps on TopMetal1. They are 3 um wide
-and run north to south, each net at a pitch of 60 um, with every VSS strap 30 um east
-of a VDD strap. West of the notch (x below 1391 um) the straps run from the south
-edge to y = 1387.5 um, and below the notch to y = 693.9 um, so the straps of the
-east arm are 690 um long. The SRAMs' VDDARRAY is joined to VDD inside the block, and
-the block uses no TopMetal2.
-
-.. list-table:: Supply straps on TopMetal1
-   :header-rows: 1
-
-   * - net
-     - strap centres
-     - straps
-   * - VDD
-     - x = 18.84 + 60k um, k = 0 to 45
-     - 23 west of the notch, 23 below it
-   * - VSS
-     - x = 48.84 + 60k um, k = 0 to 45
-     - 23 west of the notch, 23 below it
-
-The chip feeds these straps from TopMetal2 straps that run east to west across the
-block:
-
-- The VDD and VSS straps alternate, and the straps of each net are at most 300 um
-  apart. Their offset from the block is free.
-- Each TopMetal2 strap is at least 4 um wide.
-- TopVia2 fills every crossing of a TopMetal2 strap with a TopMetal1 strap of the
-  same net, with at least two cuts.
-
-The block's limit of 3% static drop on each rail (36 mV) is taken at the TopMetal1
-side of these crossings. The TopVia2 cuts and the chip's grid down to them are a
-separate share of the chip's budget, since the two add.
-
-
-Feed pitch
-~~~~~~~~~~
-
-At the workload's power of 35.8 mW (sign-off run ``signoff_full2``) each rail
-carries 29.8 mA. Over any 100 um of its length, the busiest strap of that run draws
-at most i = 2.42 uA per um through its vias, and a 3 um TopMetal1 strap has
-r = 0.021 / 3 = 7 mohm/um. Between two feeds P apart a strap adds at most
-i r P\ :sup:`2` / 8 to the drop of the via stacks and rails below it. Because the
-offset is free, a strap can also end up to P beyond its last feed, which adds up to
-i r P\ :sup:`2` / 2.
-
-The pitch is set by the number of feeds rather than by the drop. The straps of the
-east arm are 690 um long, so at any offset a pitch of 300 um crosses each of them at
-least twice, and a strap that loses one crossing is still fed. At P = 300 um the end
-term is 0.76 mV, and with the 0.45 mV of the stacks and rails (``signoff_full2``,
-fed over every strap) the bound is 1.2 mV.
-
-The sign-off configuration feeds each net at the worst offset of this rule, which
-``flow/feed_points.py offset`` finds from the via currents of a run: 4 um straps
-whose first crossing just misses the south ends of the straps, so that those ends
-lie 300 um from their first feed. ``flow/feed_points.py write`` turns the rule into
-the sources of ``signoff/takahe_mtt.power.toml``, one at the centre of each
-crossing.
-
-.. list-table:: Static drop at the rule's worst offset, run ``ir_feed_p300w``
-   :header-rows: 1
-
-   * - rail
-     - drop
-     - worst place
-   * - VDD
-     - 1.03 mV (0.086%)
-     - south edge at x = 1108 um, about 300 um below the first crossing
-   * - VSS
-     - 0.85 mV (0.070%)
-     - south edge at x = 694 um, about 300 um below the first crossing
-
-Because the static drop grows in proportion to the current, the block meets its limit
-at this feed up to about 35 times the workload's current. The busiest crossing of run
-``ir_feed_p300w`` carries 1.07 mA, against 10 mA for each of its two TopVia2 cuts.
-
-
-Pins
-----
-
-.. list-table:: Pin sides
-   :header-rows: 1
-   :widths: 30 70
-
-   * - edge
-     - pins
-   * - notch's west edge, next to the corner
-     - ``clk_core``, ``clk_utmi``, every ``utmi_`` pin
-   * - south edge
-     - every ``ds_`` pin, port p's seven pins centred at (2p+1)W/8
-   * - west edge
-     - every ``hc_`` pin, every ``scan_`` pin, ``rst_core_n``, ``rst_utmi_n``
-
-No pins stand on the north edge, the notch's south edge or the east edge.
+.. include:: scan_chains.inc
 
 
 What the chip provides
@@ -277,11 +540,16 @@ What the chip provides
    * - drivers and loads
      - Every input driven at least as strongly as ``sg13g2_buf_2``, and every
        output loaded with at most 20 fF.
+   * - port budgets
+     - Every pin's budget in both modes, as in the pin table.
    * - UTMI+
      - Inputs valid at the block's pins within 6.7 ns of the ``clk_utmi`` edge at
        its clock pin. The path from the outputs through the transmit multiplexer to
-       the PHY, including the PHY's setup, within 6.7 ns. ``utmi_rx_active`` low
-       by the 7th clk_utmi edge after a token's last byte, as in Transmit path.
+       the PHY, including the PHY's setup, within 6.7 ns.
+   * - PHY receive end
+     - ``utmi_rx_active`` sampled low by the 7th clk_utmi edge after the edge that
+       samples a token's last byte, as in Transmit path. With a later drop the
+       complete-split limit of 16 clk_core cycles is missed.
    * - downstream transceivers
      - A wrapper per port that registers the line on ``clk_core``, with two flops
        for the asynchronous receivers, and presents them within 4.2 ns of the clock.
@@ -295,10 +563,96 @@ What the chip provides
    * - transmit multiplexer
      - As in Transmit path.
    * - clocks and resets
-     - As in Clocks and resets.
+     - As in Clocks and resets, with jitter within the clocks' uncertainties.
+   * - PHY and PLL
+     - Placed in the notch, with nothing of the chip's on Metal1 to TopMetal1 over
+       the L, as in Keep-outs.
    * - supply
      - TopMetal2 straps across the TopMetal1 pins as in Supply, with the chip's own
        share of the drop.
    * - test
      - ``scan_mode`` and ``scan_en`` at 0 in functional operation, and 25 MHz test
-       clocks on both clock pins in shift.
+       clocks on both clock pins in shift, with the chains of the chain table.
+
+
+Estimates and measurements
+--------------------------
+
+A measured figure was read from a run on a layout, and an estimate was computed
+from measured figures with a model. A derived figure follows from the scripts by
+arithmetic, and the budgets, periods and limits are specified in the constraints and
+the Specification, so neither names a run.
+
+.. list-table:: Figures and their sources
+   :header-rows: 1
+   :widths: 34 24 16 26
+
+   * - figure
+     - value
+     - kind
+     - run
+   * - static drop at the rule's feed points
+     - 0.074% (0.886 mV)
+     - measured
+     - ``signoff_r13``
+   * - power of the workload
+     - 36.0 mW
+     - measured
+     - ``signoff_r13``
+   * - static drop at the rule's worst offset
+     - 1.03 mV on VDD, 0.85 mV on VSS
+     - measured
+     - ``ir_feed_p300w`` (layout ``flow_r9``)
+   * - busiest feed crossing
+     - 1.07 mA
+     - measured
+     - ``ir_feed_p300w``
+   * - factor of current up to the drop limit
+     - about 35
+     - estimate, drop in proportion to current
+     - ``ir_feed_p300w``
+   * - power and rail current behind the feed pitch
+     - 35.8 mW, 29.8 mA
+     - measured
+     - ``signoff_full2``
+   * - via current of the busiest strap
+     - 2.42 uA per um
+     - measured
+     - ``signoff_full2``
+   * - drop of the stacks and rails with every strap fed
+     - 0.45 mV
+     - measured
+     - ``signoff_full2``
+   * - bound at a 300 um feed pitch
+     - 1.2 mV
+     - estimate, strap model
+     - ``signoff_full2``
+   * - SRAM power in the workload
+     - 0.0045 mW for all eight
+     - measured
+     - ``signoff_full2``
+   * - SRAM power at one write a cycle
+     - 2.8 mW each
+     - estimate, typical Liberty
+     - none
+   * - pin centres and core rows
+     - pin table, Outline, Keep-outs
+     - measured
+     - ``flow_r15``
+   * - scan chain lengths
+     - chain table
+     - measured
+     - ``flow_r15``
+   * - SRAM clearance to the notch
+     - 10.81 um and 10.19 um
+     - derived from the floorplan script
+     - none
+   * - port budgets, clock periods and uncertainties
+     - pin table, Clocks and resets
+     - specified in the constraints
+     - none
+   * - complete-split limit, ``utmi_rx_active`` rule
+     - 16 clk_core cycles, 7th clk_utmi edge
+     - specified, with the phase walk of the Specification
+     - none
+

@@ -1,0 +1,438 @@
+Technology set-up
+=================
+
+The technology set-up holds what the layout of ``takahe_mtt`` takes from IHP SG13G2
+beyond the open flow's own platform: the cell lists of each stage, the layer RC table,
+the global-route capacitance by routing usage, and the setup margin of each stage.
+``flow/setup/make_setup.py`` builds it from the installed kit and from the fits that
+are committed beside it, and the next blocks on this kit start from it.
+
+.. list-table:: Files of the set-up in flow/setup/
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - file
+     - contents
+     - made by
+   * - ``cells.mk``
+     - cell lists, included by ``flow/config.mk`` and ``flow/flow.mk``
+     - ``make setup``
+   * - ``layer_rc.tcl``
+     - resistance and capacitance of each layer and via at the slow and fast corners
+       (``LAYER_PARASITICS_FILE``)
+     - ``make setup``
+   * - ``margins.csv``
+     - setup margin of each stage (``STAGE_MARGINS``)
+     - ``make setup``
+   * - ``rc_fit.csv``
+     - fitted capacitance of each layer, with the rules' value beside it
+     - ``make rc-fit``
+   * - ``rc_usage.csv``
+     - capacitance of each layer by usage band, for the global-route estimate
+     - ``make_setup.py --fit usage``
+   * - ``usage_capacitance.py``
+     - the global-route estimate by usage band, run by the global-route hook
+     - written by hand
+
+Every generated file names its generator and its sources in its first lines.
+
+
+Rebuilding the set-up
+---------------------
+
+``make setup`` rebuilds ``cells.mk``, ``layer_rc.tcl`` and ``margins.csv`` from the
+sources below and the committed fits. ``make setup-check`` builds the same text
+without writing it, reads ``rc_usage.csv`` as the global-route hook reads it, and
+exits with 1 and the names of the files that differ. A missing source, or a usage
+table that the hook could not read, stops both with exit 2. Neither target runs a
+fit. The fits are made on a routed run by the commands of the sections below, and
+each fit also rewrites the generated files.
+
+.. list-table:: Sources of make setup
+   :header-rows: 1
+   :widths: 42 58
+
+   * - source
+     - gives
+   * - ``sg13g2_stdcell_slow_1p08V_125C.lib`` of the open flow's ihp-sg13g2 platform
+     - every cell with its pins, functions and area, for the cell lists
+   * - ``sg13g2_tech.lef`` of the same platform
+     - minimum widths, directions, via resistance and the database unit
+   * - ``rcx_patterns.rules`` of the same platform
+     - wire resistance, and the capacitance of each layer before its fit
+   * - ``ihp-sg13g2.min.magic.rules``, ``ihp-sg13g2.nom.magic.rules`` and
+       ``ihp-sg13g2.max.magic.rules``, the PDK's OpenRCX rule sets
+     - the spread of capacitance between the corners
+   * - the locked limits of level ``takahe_mtt``
+     - the ``func`` period of ``clk_core``, which turns each margin into a share
+   * - ``flow/setup/rc_fit.csv``
+     - the fitted layer capacitance
+   * - ``runs/stage_margins.csv``
+     - the setup losses from which the margins are derived
+
+The routing pitches (0.42 um on the horizontal layers, 0.48 um on the vertical ones)
+are those that ``flow/tracks.tcl`` draws, and the script holds them as a table of its
+own.
+
+
+Cell lists
+----------
+
+The script sorts every cell of the slow Liberty by its function. A cell with an inout
+pin is a signal holder. A cell with the clock-gating attribute is a clock gate. A
+latch or flop group makes a latch or a flop, and a flop with a scan enable (``SCE``)
+is a scan flop. A cell with a tri-state enable (``TE_B``) is a tri-state driver, the
+``sg13g2_dlygate`` cells are delay cells, and single-input cells with functions ``A``
+and ``!A`` are buffers and inverters. The lists of ``cells.mk`` follow from that
+sorting, so a new release of the library changes them without an edit.
+
+.. list-table:: Cells kept out of synthesis or the layout
+   :header-rows: 1
+   :widths: 16 30 14 14 26
+
+   * - kind
+     - cells
+     - synthesis
+     - layout
+     - reason
+   * - signal holder
+     - ``sg13g2_sighold``
+     - kept out
+     - kept out
+     - The block has no bus that needs a holder.
+   * - latches
+     - ``sg13g2_dlhq_1``, ``sg13g2_dlhr_1``, ``sg13g2_dlhrq_1``, ``sg13g2_dllr_1``,
+       ``sg13g2_dllrq_1``
+     - kept out
+     - kept out
+     - Every register is an edge-triggered scan flop. The chains never cross a clock
+       domain, so no lockup latch is needed.
+   * - tri-state drivers
+     - ``sg13g2_ebufn_2``, ``_4``, ``_8``, ``sg13g2_einvn_2``, ``_4``, ``_8``
+     - kept out
+     - kept out
+     - Every net of the block has a single driver.
+   * - delay cells
+     - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``
+     - kept out
+     - hold repair only
+     - Setup repair and synthesis would otherwise take them as slow buffers.
+   * - clock gates
+     - ``sg13g2_lgcp_1``, ``sg13g2_slgcp_1``
+     - kept out
+     - kept out
+     - No tool adds or sizes a gate. The RTL instantiates ``sg13g2_slgcp_1`` in its
+       clock-gate wrapper, and those instances stay.
+   * - plain flops
+     - ``sg13g2_dfrbp_1``, ``_2``, ``sg13g2_dfrbpq_1``, ``_2``
+     - used
+     - kept out
+     - The scan step replaces every one of them before the power grid is built, and
+       no repair may bring one back.
+   * - scan flops
+     - ``sg13g2_sdfrbp_1``, ``_2``, ``sg13g2_sdfrbpq_1``, ``_2``, ``sg13g2_sdfbbp_1``
+     - kept out
+     - used
+     - Synthesis maps every register to a plain flop, which has one replacement in
+       the map, and leaves the scan inputs to the scan step.
+
+The list of every layout stage is ``DONT_USE_CELLS``, and that of synthesis is
+``SYNTH_DONT_USE_CELLS``. The hold repairs after the clock tree, at global route and
+in the ECO release ``HOLD_CELLS`` for the call and set them as don't-use again after
+it. Every plain flop of the library has a reset pin. ``sg13g2_sdfbbp_1``, with set and
+reset, has no plain counterpart and is therefore never placed.
+
+.. list-table:: Cells that the flow names
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - variable
+     - cells
+     - use
+   * - ``HOLD_CELLS``
+     - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``
+     - hold repair
+   * - ``CTS_BUF_LIST``, ``CLOCK_TREE_BUFFERS``
+     - ``sg13g2_buf_2``, ``_4``, ``_8``, ``_16``
+     - the tree builder's buffers, and the buffer behind each clock gate
+   * - ``CLOCK_TREE_CELLS``
+     - the buffers above and ``sg13g2_inv_2``, ``_4``, ``_8``, ``_16``
+     - cells that the clock cell check accepts on a clock net
+   * - ``CLOCK_GATE_CELL``
+     - ``sg13g2_slgcp_1``
+     - the only clock gate
+   * - ``SCAN_FLOP_MAP``
+     - pairs, in the table below
+     - the scan step's replacement
+
+The clock rules are those of the specification's Clock tree section. Tree buffers and
+inverters are of drive 2 or more, and a driver has at most eight sinks (the library's
+fanout limit, ``CTS_CLUSTER_SIZE``). By the estimate of that section, a drive-1 cell
+with eight scan flops and about 80 um of wire would reach sign-off's clock-pin slew
+limit at the typical corner. The sign-off run of ``flow_r13`` read 66.2 ps of clock-pin
+slew there. ``sg13g2_slgcp_1`` is the gate because it has a test enable (``SCE``),
+which opens it in shift, and ``sg13g2_lgcp_1`` has none. The gate exists only at
+drive 1, so the hook before the clock tree puts one ``sg13g2_buf_4``
+(``CLOCK_GATE_BUFFER``) behind each gate as the root of its subtree. The hooks after
+the clock tree and after the final report stop on a clock net that breaks these rules,
+and ``make clock-check`` applies them to any DEF.
+
+.. list-table:: Scan flop map
+   :header-rows: 1
+
+   * - plain flop
+     - scan flop
+   * - ``sg13g2_dfrbp_1``
+     - ``sg13g2_sdfrbp_1``
+   * - ``sg13g2_dfrbp_2``
+     - ``sg13g2_sdfrbp_2``
+   * - ``sg13g2_dfrbpq_1``
+     - ``sg13g2_sdfrbpq_1``
+   * - ``sg13g2_dfrbpq_2``
+     - ``sg13g2_sdfrbpq_2``
+
+Each plain flop is paired with the scan flop of the same outputs, reset, set and
+drive. The script stops when a plain flop has no such scan flop or more than one,
+and when the library has other than one clock gate with a test enable.
+
+
+Layer RC table
+--------------
+
+``layer_rc.tcl`` gives each signal layer a resistance and a capacitance per micron of
+a minimum-width wire, and each via a resistance a cut. Placement, the clock tree and
+the repairs at global route time the block with it, and the global-route estimate
+takes each net's resistance and the spread of its capacitance from it.
+
+Resistance is the extraction rules' figure for the layer over the substrate
+(``Metal N RESOVER 0`` of ``rcx_patterns.rules``), and via resistance is that of the
+technology LEF. Before a fit, capacitance is the rules' coupling and fringe for a wire
+between full layers below and above (``Metal N OVER N-1 UNDER N+1``), with a neighbour
+on one side at one track pitch. With half the tracks in use, a wire has one adjacent
+neighbour on average. The slow corner scales the nominal capacitance by 1.112, the
+mean over Metal2 to Metal5 of the kit's max rule set over its nominal one, and the
+fast corner by 0.893, the same mean of the min set. The extraction of the routed
+block is scaled the same way. Before routing, every wire takes the mean of Metal2 to
+Metal5.
+
+Only capacitance is fitted. The global-route hook writes the estimate once for each
+layer, with that layer at unit capacitance and the others at none, so that each
+net's total is its length on that layer as the estimator counts it. The fit chooses
+the capacitance of each layer by least squares on the relative error against the
+nominal extraction, over the nets routed longer than 100 um (at least 100 of them),
+and drops any layer whose value comes out at zero or less.
+
+.. list-table:: Layer table, nominal
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - neighbour at
+     - resistance
+     - capacitance, rules
+     - capacitance, fitted to ``route_r3``
+   * - Metal1
+     - horizontal
+     - 0.26 um
+     - 0.688 ohm/um
+     - 0.113 fF/um
+     - 0.111 fF/um
+   * - Metal2
+     - vertical
+     - 0.28 um
+     - 0.44 ohm/um
+     - 0.125 fF/um
+     - 0.128 fF/um
+   * - Metal3
+     - horizontal
+     - 0.22 um
+     - 0.44 ohm/um
+     - 0.138 fF/um
+     - 0.119 fF/um
+   * - Metal4
+     - vertical
+     - 0.28 um
+     - 0.44 ohm/um
+     - 0.126 fF/um
+     - 0.140 fF/um
+   * - Metal5
+     - horizontal
+     - 0.22 um
+     - 0.44 ohm/um
+     - 0.134 fF/um
+     - 0.139 fF/um
+
+Via1 to Via4 have 20 ohm a cut and TopVia1 4 ohm. The committed fit was made on the
+6,837 nets over 100 um of ``route_r3``, and judged on ``route_r5``, where it put 75.2%
+of the nets within 20% of extraction and missed the band. That miss is why the
+global-route estimate moved to the usage table below. The record of the fits and their
+judges is the run record *Correlation of the estimates with the routed block*, section
+*Capacitance figures*. On a new block, the table is refitted on its routed run and the
+files are rebuilt by::
+
+  make rc-fit RUN=<run>
+
+
+Capacitance by routing usage
+----------------------------
+
+A wire's capacitance depends mostly on the wires beside it, and the global route
+knows how full each cell of its grid is. At global route the block is therefore timed
+on an estimate that prices each net's wire by layer and by the usage of the gcells
+that it passes. ``rc_usage.csv`` holds the nominal capacitance of each layer for
+usage bands from 0 upwards in steps of 0.1, the last from 0.6 upwards.
+
+Usage is the share of a gcell's tracks that global-route wires take, counted over
+the layers of one direction together (Metal2 and Metal4, Metal3 and Metal5). A guide
+box that runs through more than one gcell along its layer's direction takes a track
+in each gcell that it passes. ``usage_capacitance.py`` shares each net's length on a
+layer out over the bands of the gcells that its guides pass on that layer, and prices
+it by the table. Each net of the layer-table estimate is then scaled to that total,
+and the corners scale the result as they scale the extraction. The stage's timing
+report and the detailed-route hook read this estimate. The repairs at global route
+run before it and see the layer table.
+
+The fit works on the same per-layer estimates as the layer fit, with the guides of
+the run. A layer that carries less than 5% of the wire of the nets over 100 um gets
+one value for every band and counts toward no usage. A band with less than 1% of its
+layer's wire shares the value of the band below it, and a sparse lowest band that of
+the band above. The values are chosen by least squares on the relative error of the
+nets routed over 100 um. The fit stops when fewer than 100 of those nets, or fewer
+than 99% of them, have both an estimate and an extraction, and when any value comes
+out at zero or less. A table is judged by ``make rc-correlation RUN=...`` on a later
+run and never on its own fit run.
+
+The table is refitted from the build folder of a routed run by::
+
+  python3 flow/setup/make_setup.py --fit usage --fit-run <run> \
+    --fit-estimates build/flow/results/rc_fit --fit-guides build/flow/results/route.guide \
+    --fit-extraction build/flow/results/6_final.spef \
+    --fit-lengths build/flow/results/6_final_wire_length.txt
+
+The current table, its fit run and its judge run are given in the run record
+*Correlation of the estimates with the routed block*, section *Global-route estimate*.
+
+
+Detailed route on the global-route layers
+-----------------------------------------
+
+The usage table prices each net's wire on the layers that the global route chose, so
+it holds only while the detailed route keeps to them. Routing with timing, the router
+takes Metal3 for most of the horizontal wire that the global route gives Metal5, and
+it keeps to the guides' layers only for the nets that it routes first in an untimed
+route. The hook before detailed routing (``flow/detail_route_pre.tcl``) therefore
+routes the block in two passes:
+
+#. The block is timed on the global-route estimate. A net whose driver has less than
+   1.5 ns of setup slack is guarded. A net with more slack and at least 80 um of
+   global-route wire is a candidate. Nets without a driver in timing stay as the
+   timed route leaves them.
+#. The whole block is routed with timing.
+#. Each candidate with less than 80% of its timed route on its guides' layers loses
+   its wires, and these nets are routed again untimed. The guarded nets are named
+   first and the rerouted nets after them, so that the rerouted nets keep off the
+   guarded ones.
+
+The untimed pass needs options of the router's own, which ``PNR_GUIDE_LAYER_ROUTE``
+of the tools' make include gives, and the hook stops when that variable is unset. The
+flow's own call of the router then finds the block routed. The rerouted nets also lie
+further from their neighbours than a timed route leaves them, so a usage table fitted
+on a route without this pass reads them high (about 8% on ``rc_t3``, with the table
+fitted to ``flow_r8``). The trials behind the pass and its thresholds are in the run
+record *Correlation of the estimates with the routed block*, sections *Detailed route
+on the global route's layers* and *Tried and left out*.
+
+
+Stage margins
+-------------
+
+Each stage of the flow keeps a setup margin in hand for the stages after it. The loss
+of a stage on a run is its predicted worst setup slack less the worst setup slack of
+the routed, extracted block before the ECO, so that a positive loss is slack that the
+later stages took. For each stage, ``make_setup.py`` reads the losses of
+``runs/stage_margins.csv`` on the runs of the present flow that its ``MARGIN_RUNS``
+names, takes the largest, rounds it up to a step of 0.05 ns and keeps at least one
+step. It writes the margin with its share of the ``clk_core`` period to
+``margins.csv``, whose header names the runs. Later rows of the record are judged
+against these margins and move nothing until the named runs change.
+
+.. list-table:: Use of the stage margins
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - stage
+     - what it must cover
+     - where the flow uses it
+   * - synthesis
+     - wires by fan-out only and no placement
+     - its share of the period is added to the late derate of synthesis, on top of
+       the constraints' own 5%
+   * - placement
+     - no clock tree yet, and the tree's on-chip variation and the repair buffers on
+       long nets still to come
+     - no repair reads it, and only ``make margin-check`` records whether the loss
+       stayed within it
+   * - clock tree
+     - wires still estimated, detours around the macros and through the north
+       channel
+     - setup margin of the timing repair after the tree
+   * - global route
+     - estimated against extracted parasitics
+     - setup margin of the timing repair at global route, and the floor of the
+       ECO's setup repair
+
+The ECO repairs setup at the slow corner up to the global-route prediction less its
+margin, with 0.01 ns added for the difference between the flow's extraction and
+sign-off's, and never to less than ``ECO_SETUP_MARGIN``. After the ECO the routed
+slack meets that floor, or the ECO stops, so only the slack before the ECO shows
+whether the margin held. ``make margin-check RUN=...`` holds the routed, extracted
+worst setup slack to the global-route prediction less its margin both before and
+after the ECO, and exits with 1 when either misses. It appends the run's rows to
+``runs/stage_margins.csv``.
+
+The margins in force, with the largest loss behind each, are in
+``flow/setup/margins.csv``, and the losses of every run are in
+``runs/stage_margins.csv``. The first runs named, ``flow_r13`` and ``flow_r14``,
+were made with the earlier margins, which the record's ``margin_ns`` column gives.
+The runs before the two-pass detailed route are not part of the basis. Among them,
+``flow_r12`` read +0.591 ns routed before the ECO against +0.766 ns at global route
+(the run record *flow_r12: the RTL after the second review, to GDS*).
+
+
+Correlation on the released layout
+----------------------------------
+
+The method and every earlier run are in the run record *Correlation of the estimates
+with the routed block*, and the targets in the specification's Flow set-up section.
+The figures below are those of layout ``flow_r14``, from ``runs/rc_correlation.csv``
+and ``runs/stage_margins.csv``.
+
+.. list-table:: Correlation of flow_r14
+   :header-rows: 1
+   :widths: 46 38 16
+
+   * - figure
+     - ``flow_r14``
+     - verdict
+   * - mean capacitance error, 7,718 nets over 100 um
+     - -1.0%
+     - met
+   * - nets within 20% of extraction
+     - 95.9%
+     - met
+   * - routed slack against the global-route prediction less its margin
+     - +1.028 ns before and after the ECO, against at least +0.568 ns (+0.735 ns
+       less 0.167 ns)
+     - met
+
+``flow_r14`` ran with the earlier global-route margin of 0.167 ns, and its routed
+slack also lies above the global-route prediction less the derived margin.
+
+The estimates are weakest on nets that cross the SRAM rows. On ``rc_r5`` the worst net
+crosses the north lower row, which the global route passes round its east end while
+the router takes the 5 um gap between ``ss1`` and ``res1`` or the 10 um margin at the
+west edge. On ``flow_r8`` the routed block lost 0.2 ns against the global route on a
+path from port 1 through two nets that cross ``res1``. The worst setup paths of
+``rc_r1`` and ``rc_r5`` start in the matcher (``u_csplit_matcher``). The specification
+expects the estimates to be weakest on the matcher's paths to the far results SRAMs,
+which ride Metal5 over the macros and through the channel.
