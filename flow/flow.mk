@@ -128,12 +128,23 @@ early: place
 
 # correlation of the layer table and of the stage margins with the routed block; RUN names the run
 # in the records under runs/
-.PHONY: rc-correlation margin-check rc-fit clock-check
+.PHONY: rc-correlation rc-classes margin-check rc-fit clock-check
 rc-correlation: finish
 	@test -n "$(RUN)" || { echo "rc-correlation: name the run, RUN=..."; exit 2; }
 	python3 $(PROJECT_ROOT)/checks/rc_correlation.py --run $(RUN) --record $(PROJECT_ROOT)/runs/rc_correlation.csv \
 		--estimate $(FLOW_RESULTS)/5_1_grt_slow.spef --extraction $(FLOW_RESULTS)/6_final_slow.spef \
 		--lengths $(FLOW_RESULTS)/6_final_wire_length.txt
+
+# the nets outside the band by class: layers, length, region, clock, the ECO and the untimed pass
+rc-classes: finish
+	@test -n "$(RUN)" || { echo "rc-classes: name the run, RUN=..."; exit 2; }
+	python3 $(PROJECT_ROOT)/checks/rc_correlation.py --run $(RUN) \
+		--estimate $(FLOW_RESULTS)/5_1_grt_slow.spef --extraction $(FLOW_RESULTS)/6_final_slow.spef \
+		--lengths $(FLOW_RESULTS)/6_final_wire_length.txt --classes --def $(FLOW_RESULTS)/6_final.def \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef \
+		--guides $(FLOW_RESULTS)/route.guide --timed-lengths $(FLOW_BUILD)/reports/5_route_timed_lengths.txt \
+		--route-log $(FLOW_BUILD)/logs/5_2_route.log --eco-before $(FLOW_RESULTS)/6_eco_before_slow.spef \
+		--eco-record $(FLOW_BUILD)/reports/6_eco.txt --net-classes $(FLOW_BUILD)/reports/rc_classes.csv
 
 margin-check: finish
 	@test -n "$(RUN)" || { echo "margin-check: name the run, RUN=..."; exit 2; }

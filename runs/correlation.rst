@@ -21,39 +21,53 @@ each layer a capacitance for each band of routing usage. Usage is the share of
 tracks taken by global-route wires in a cell, counted over Metal2 and Metal4 for
 vertical wires and over Metal3 and Metal5 for horizontal ones, which fitted
 ``rc_r2`` better than a count for each layer on its own (96.9% against 96.4% of its
-nets within 20%, fitted by hand). Metal1 carries too little of the long nets' wire
-to be fitted by band, so it has one value and is left out of the usage.
+nets within 20%, fitted by hand). Each cell then keeps half of its own usage and
+takes a quarter of that of each neighbour across the wire's direction, because the
+detailed route moves wires up to a gcell aside from their guides. Metal1 carries
+too little of the long nets' wire to be fitted by band, so it has one value and is
+left out of the usage.
 
 The global-route hook writes the estimate once for each layer with that layer at
 unit capacitance, which gives each net's length on each layer as the estimator
 counts it. ``flow/setup/usage_capacitance.py`` shares each length out over the
 usage bands of the cells that the net's guides pass on that layer and prices it by
-``flow/setup/rc_usage.csv``. The estimate by the plain layer table keeps each net's
-resistance and the spread of its capacitance, scaled to that total. The corners
-scale the result as they scale the extraction, and the stage's timing report
+``flow/setup/rc_usage.csv``. The estimator also counts pin access that the router
+does not route, so each net's lengths are first shortened in proportion by the
+table's pin access (1.5 um) for each of its pins, by at most half of the net. The
+estimate by the plain layer table keeps each net's resistance and the spread of its
+capacitance, scaled to that total. The corners scale the result as they scale the
+extraction, and the stage's timing report
 (``5_1_grt_slack.txt``) reads it, as does the detailed-route hook below. The
 repairs at global route still see the layer table of ``layer_rc.tcl``, as do
 placement and the clock tree.
 
 The table only holds while the detailed route keeps to the global route's layers
-(next section). It is fitted to ``rc_r4`` by least squares on the relative error
-of its 7,320 nets over 100 um, with this command on that run's folder::
+(next section). It is fitted to ``flow_r13`` by least squares on the relative
+error of its 7,867 nets over 100 um, with this command on that run's folder::
 
-  python3 flow/setup/make_setup.py --fit usage --fit-run rc_r4 --fit-estimates results/rc_fit \
+  python3 flow/setup/make_setup.py --fit usage --fit-run flow_r13 --fit-estimates results/rc_fit \
     --fit-guides results/route.guide --fit-extraction results/6_final.spef \
     --fit-lengths results/6_final_wire_length.txt
 
-The nominal capacitance in fF/um for a usage of at least the column's value:
+The fit tries pin access lengths from 0 to 4 um in steps of 0.1 um and keeps the
+one with the least squared error. It stops when that length is the last of the
+range. The nominal capacitance in fF/um for a usage of at least the column's value:
 
 =========  ======  ======  ======  ======  ======  ======  ======
 Layer      0       0.1     0.2     0.3     0.4     0.5     0.6
 =========  ======  ======  ======  ======  ======  ======  ======
-Metal1     0.109   0.109   0.109   0.109   0.109   0.109   0.109
-Metal2     0.083   0.086   0.108   0.111   0.125   0.143   0.172
-Metal3     0.085   0.104   0.113   0.129   0.149   0.163   0.166
-Metal4     0.076   0.092   0.112   0.118   0.140   0.157   0.180
-Metal5     0.088   0.102   0.106   0.123   0.135   0.158   0.163
+Metal1     0.095   0.095   0.095   0.095   0.095   0.095   0.095
+Metal2     0.089   0.111   0.121   0.133   0.144   0.156   0.177
+Metal3     0.086   0.113   0.118   0.137   0.140   0.163   0.189
+Metal4     0.081   0.097   0.117   0.134   0.152   0.167   0.194
+Metal5     0.095   0.100   0.105   0.126   0.143   0.148   0.195
 =========  ======  ======  ======  ======  ======  ======  ======
+
+The fit used the files of ``flow_r13`` as rebuilt from commit 1e6a3b3, which gave the
+same figures as the signed-off run (7,867 nets, -1.0%, 95.1% within 20% by the earlier
+table). The earlier
+table, without the pin access and with the usage of each cell alone, was fitted to
+``rc_r4`` (7,320 nets).
 
 Run ``rc_r4`` takes the netlist of ``flow_r8`` through the flow, reusing the
 stages up to the clock tree of ``rc_r2``, which ran them from the same netlist and
@@ -253,6 +267,135 @@ back on Metal3 and more on Metal5 raised the median share of a net's routed leng
 on its guides' layer from 66% to 73% at best, but overflowed 106 gcell edges and
 fitted no better (82.5% against 84.3% with guide lengths).
 
+Nets outside the band
+---------------------
+
+With ``--classes``, ``checks/rc_correlation.py`` counts the nets over 100 um by
+class, with those outside the band and whether the estimate reads them high or low.
+A net's layer and region are those holding most of its routed wire in the final
+DEF. The regions are, in this order: over the macros, the north channel between the
+two rows of the north arm, within 50 um of the notch's edges, the outer quarter of
+either arm's length, and the rest. The nets of the untimed pass are found from the
+guides and the hook's report of its candidates' timed lengths by the hook's own
+rule, and their number must equal that of the hook's log line (``FLW-0931``). The
+nets that the ECO touched are those whose extraction changed after the ECO's first
+one. A missing input, or a count that disagrees, stops the script with exit 2. On a
+run's build folder::
+
+  python3 checks/rc_correlation.py --run <run> --estimate results/5_1_grt_slow.spef \
+    --extraction results/6_final_slow.spef --lengths results/6_final_wire_length.txt \
+    --classes --def results/6_final.def \
+    --lef $PLATFORM_DIR/lef/sg13g2_tech.lef $SRAM_DIR/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef \
+    --guides results/route.guide --timed-lengths reports/5_route_timed_lengths.txt \
+    --route-log logs/5_2_route.log --eco-before results/6_eco_before_slow.spef \
+    --eco-record reports/6_eco.txt --net-classes classes.csv
+
+``tests/cases/correlation`` holds a small layout for it (``make_case.py`` writes
+it). With ``route_log_miscounted.txt``, whose log line claims 3 rerouted nets where
+the guides and timed lengths give 2, and with a missing ECO record, the script
+exited 2::
+
+  rc_correlation: route_log_miscounted.txt: the hook rerouted 3 of 6 candidates, the guides and timed lengths give 2 of 6
+  rc_correlation: missing ECO record missing.txt
+
+The nets outside the band, high and low, by the earlier table (before) and by the
+table above (after). ``flow_r13`` is the fit run of the new table and ``flow_r14``
+judges it. The ECO repaired nothing on either run.
+
+=================================  =====  =======  =======  =====  =======  =======
+Class                              ``flow_r13``             ``flow_r14``
+---------------------------------  -----------------------  -----------------------
+\                                  Nets   Before   After    Nets   Before   After
+=================================  =====  =======  =======  =====  =======  =======
+all nets over 100 um               7,867  179/210  128/135  7,718  135/181  110/149
+routed up to 200 um                4,406  164/86   109/79   4,240  126/92   99/98
+routed over 200 um                 3,461  15/124   19/56    3,478  9/89     11/51
+timed route only                   2,957  54/148   49/103   3,077  38/145   42/117
+rerouted untimed                   4,910  125/62   79/32    4,641  97/36    68/32
+mostly Metal2                      705    20/24    16/12    705    10/11    7/15
+mostly Metal3                      2,094  36/47    21/51    2,110  32/54    24/67
+mostly Metal4                      2,261  62/62    49/42    2,111  38/55    33/34
+mostly Metal5                      2,804  61/77    42/30    2,786  55/61    46/33
+north channel                      683    23/17    11/21    586    12/10    8/13
+over the macros, notch's edge,     78     3/6      2/5      77     3/3      0/3
+arm ends
+rest                               7,106  153/187  115/109  7,055  120/168  102/133
+clock nets                         783    11/7     10/5     772    10/3     8/7
+=================================  =====  =======  =======  =====  =======  =======
+
+Before the change, the short nets read high and the long ones low. The estimator's
+length exceeded the routed one by about 2.3 um a pin and 3.5 um a net on
+``flow_r13`` (least squares over its nets routed over 100 um), because it counts
+pin access that the router does not route. The fit then priced every band low to
+balance the many short nets, which left the long ones low. A net's neighbours in
+the detailed route also come from the gcells beside its guides, which the usage of
+a single gcell does not see. The regions, layers and clock nets held the misses
+about in proportion to their nets.
+
+The new estimate was judged offline before it went into the flow. Each estimate was
+recomputed from a run's saved estimates by layer and its guides (``results/rc_fit``
+and ``route.guide``), without routing again. Fitted to ``flow_r13`` and judged on
+``flow_r14``:
+
+==============================================  ==========  ==========
+Estimate                                        Fit run     Judge run
+==============================================  ==========  ==========
+usage of the cell alone (the earlier method)    95.3%       95.9%
+pin access only (1.5 um)                        96.1%       96.2%
+a quarter of each neighbour across only         96.2%       96.4%
+both (the flow's estimate now)                  96.7%       96.6%
+==============================================  ==========  ==========
+
+Left out, with the pin access: the usage averaged over 3 by 3 or 5 by 5 gcells (no
+better), along the wire's direction (96.1% and 96.2%), the one-gcell pin boxes
+counted as usage (95.0% and 95.4%), both directions counted together (95.2% and
+95.5%) and two more bands up to 0.8 (96.7% and 96.6%). A fixed capacitance taken
+off each net fitted the long nets as well, but read the nets under 20 um low by a
+median of 30% to 120%, and the timing at global route reads those nets too.
+
+The largest class left is the nets that only the timed route placed. Most of them
+are candidates of the hook that the timed route kept on their guides' layers
+(2,206 nets on ``flow_r13``, 110 of them outside the band), which read 4% low on
+average, while the rerouted nets read -0.1%. Which candidates the hook keeps is
+decided after the timed route, so the global route cannot see it. Even told that
+outcome, a refit of ``flow_r13`` gained only 0.5 point on its own nets.
+
+The new table was judged in the flow on two layouts that reuse the clock-tree
+databases of ``flow_r15`` (``rc_r6``) and ``flow_r14`` (``rc_r7``), so that only
+the estimate differs from those runs. Their global routes are the same as those of
+the runs that they reuse. The hook reads a lower capacitance on most short nets, so
+it guarded fewer nets (3,002 against 3,656, and 3,591 against 4,126) and rerouted a
+few more:
+
+=============================  ==============  ==============  ==============  ==============
+Figure                         ``flow_r15``    ``rc_r6``       ``flow_r14``    ``rc_r7``
+=============================  ==============  ==============  ==============  ==============
+usage table fitted to          ``rc_r4``       ``flow_r13``    ``rc_r4``       ``flow_r13``
+global-route setup WNS, slow   +0.823 ns       +0.743 ns       +0.735 ns       +0.743 ns
+nets rerouted untimed          5,519           5,661           5,429           5,530
+setup WNS before the ECO       +1.045 ns       +0.864 ns       +1.028 ns       +1.052 ns
+fast hold WNS before the ECO   +0.046 ns       +0.003 ns       +0.084 ns       +0.086 ns
+ECO                            nothing         hold, 1 round   nothing         nothing
+final setup WNS, slow          +1.045 ns       +0.864 ns       +1.028 ns       +1.052 ns
+final hold WNS, fast           +0.046 ns       +0.080 ns       +0.084 ns       +0.086 ns
+nets within 20%                95.6%           96.7%           95.9%           96.8%
+mean error                     -0.9%           -1.2%           -1.0%           -1.1%
+=============================  ==============  ==============  ==============  ==============
+
+On ``rc_r6`` the worst setup path runs from port 0's periodic table
+(``g_bank[0].answer[0]``) to ``u_csplit_matcher.sending``, through guarded nets
+that the timed route placed in both layouts. The next paths read +1.09 ns, as on
+``flow_r15``. The ECO's hold repair added two buffers, whose nets have no estimate
+and count outside the band. The stage-margin check met the global-route margin on
+both layouts (at least +0.693 ns). The band on ``rc_r6``:
+
+::
+
+  nets over 100 um: 7510, compared 7508, without an estimate 2
+  mean error of the estimate: -1.2% (limit 10%) met
+  nets within 20%: 96.7% (at least 95%) met
+  total capacitance of these nets, estimate over extraction: -2.7%
+
 Capacitance figures
 -------------------
 
@@ -277,15 +420,26 @@ rc_r2       usage table, in the flow  flow_r8      +7.6%        88.3%        fit
 rc_r3       usage table, in the flow  rc_r2        -0.6%        97.4%        met
 rc_r4       usage table, in the flow  rc_r2        -2.0%        94.9%        fit run
 rc_r5       usage table, in the flow  rc_r4        -0.5%        96.1%        met
+flow_r13    usage table, in the flow  rc_r4        -1.0%        95.1%        met
+flow_r14    usage table, in the flow  rc_r4        -1.0%        95.9%        met
+flow_r15    usage table, in the flow  rc_r4        -0.9%        95.6%        met
+flow_r13    usage table, by hand      flow_r13     -0.9%        96.7%        fit run
+flow_r14    usage table, by hand      flow_r13     -1.0%        96.6%        met
+flow_r15    usage table, by hand      flow_r13     -1.3%        96.6%        met
+rc_r6       usage table, in the flow  flow_r13     -1.2%        96.7%        met
+rc_r7       usage table, in the flow  flow_r13     -1.1%        96.8%        met
 ==========  ========================  ===========  ===========  ===========  ========
 
 The rows of ``route_r3``, ``route_r5``, ``flow_r7`` to ``flow_r9``, ``rc_r1``,
-``flow_r12`` and those from ``rc_t2`` on were written by the script into the CSV. Those of ``route_r1``, ``route_r2`` and ``route_r4`` are from
-its printout, on databases that later runs replaced. The two rows marked by hand
-apply the table to a run's saved estimates and guides outside the flow. The runs
-from ``rc_t3`` on reroute long nets untimed, which keeps them further from their
-neighbours, so the table of ``flow_r8`` reads them about 8% high. ``rc_r2`` and ``rc_r4``
-are fit runs and judge nothing. The band is met on ``rc_r5``:
+``flow_r12`` and the rows in the flow from ``rc_t2`` on were written by the script
+into the CSV. Those of ``route_r1``, ``route_r2`` and ``route_r4`` are from its
+printout, on databases that later runs replaced. The rows marked by hand apply the
+table to a run's saved estimates and guides outside the flow. From ``flow_r13`` on,
+the table has the pin access and the usage over the neighbours across (section
+"Nets outside the band"). The runs from ``rc_t3`` on reroute long nets untimed,
+which keeps them further from their neighbours, so the table of ``flow_r8`` reads
+them about 8% high. ``rc_r2``, ``rc_r4`` and ``flow_r13`` are fit runs and judge
+nothing. The band is met on ``rc_r5``:
 
 ::
 
@@ -307,9 +461,16 @@ changed.
 Open items
 ----------
 
-- The band is met on one judge run, by 1.1 points. On its own fit run the table
-  puts 94.9% within the band, and the own fits of the ``rc_d`` routes that reroute
-  long nets ranged from 95.4% to 97.6%.
+- The table of ``flow_r13`` meets the band by 1.6 to 1.8 points on two judge runs
+  by hand and on the two layouts built with it, and by 1.7 points on its fit run.
+  The nets that the timed route kept on their guides' layers still read 4% low.
+- On ``rc_r6`` the setup slack before the ECO is 0.18 ns under that of
+  ``flow_r15``, and the fast hold slack of +0.003 ns needed the ECO. On ``rc_r7``
+  both are as good as on ``flow_r14`` or better. Sign-off was not run on ``rc_r6``
+  or ``rc_r7``, and no other layout was built with the new table.
+- The regions of ``--classes`` follow this block's outline: the notch as the box's
+  north-east quarter and two macro rows in the north arm. The script stops on a
+  layout without them.
 - The setup slack of ``rc_r5`` is 6 ps under that of ``rc_r1`` in the flow's final
   report and 19 ps under it in sign-off's, on the same group of paths in
   ``u_csplit_matcher``. Hold is as good or better in both.
@@ -322,9 +483,11 @@ Open items
   LVS and the other groups were not run on it.
 - ``rc_r5`` takes the netlist of ``flow_r9``. The RTL of ``flow_r12`` has not been
   routed with this hook.
-- Nets shorter than 20 um read 25 to 70% high at global route, because the
-  estimator counts about twice their routed length. The global-route prediction of
-  ``rc_r5`` reads +0.709 ns against +0.936 ns routed.
+- Nets shorter than 10 um read 33% high at global route and those of 10 to 20 um
+  7% high in total, against 62% and 20% by the earlier table (``flow_r14``), because
+  the estimator counts far more than their routed length. Nets of 50 to 100 um now
+  read 3% low. The global-route prediction of ``rc_r6`` reads +0.743 ns against
+  +0.864 ns routed.
 - ``make rc-fit`` fits only the layer table. The usage table is fitted by the
   command above.
 

@@ -43,11 +43,11 @@ bench) and does so in CI. IHP's extra DRC rules are left out of the whole run; t
 passed on ``flow_r9`` (``runs/drc_extra.rst``), and their run on this layout is
 recorded there when it ends.
 
-==============================  ==============  ==============
-figure                          func            shift
-==============================  ==============  ==============
-setup slack, slow corner        +1.056 ns       +1.533 ns
-hold slack, fast corner         +0.064 ns       +0.064 ns
+==============================  ==================================  ==============
+figure                          func                                shift
+==============================  ==================================  ==============
+setup slack, slow corner        +1.056 ns                           +1.533 ns
+hold slack, fast corner         +0.064 ns                           +0.064 ns
 clock skew                      0.199 ns
 port skew                       0.103 ns
 clock-pin slew, typical         66.2 ps
@@ -56,7 +56,7 @@ static IR drop at feed points   0.074% (0.886 mV)
 mutants caught                  26 of 30 all, 15 of 20 control
 coverage                        97.8% lines, 96.4% branches
 router violations               0
-==============================  ==============  ==============
+==============================  ==================================  ==============
 
 The project's own checks on the same layout: the capacitance estimate at global
 route has a mean error of -1.0% and puts 95.1% of the 7,867 nets over 100 um within

@@ -15,6 +15,10 @@ from collections import Counter
 from pathlib import Path
 
 
+# a net keeps at least this share of its counted length after the pin access is taken off
+KEPT_LENGTH = 0.5
+
+
 class EstimateError(Exception):
     pass
 
@@ -82,8 +86,36 @@ def read_guides(path):
     return guides
 
 
+def spef_pins(path):
+    """Number of pins of each net of a SPEF file, from its *CONN section."""
+    if not Path(path).is_file():
+        raise EstimateError(f"missing {path}")
+    names, pins, mapping, name = {}, {}, False, None
+    with open(path) as spef:
+        for line in spef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "*NAME_MAP":
+                mapping = True
+            elif words[0] == "*D_NET":
+                mapping = False
+                key = words[1]
+                name = (names.get(key[1:], key) if key.startswith("*") else key).replace("\\", "")
+                pins[name] = 0
+            elif words[0] in ("*I", "*P") and name is not None:
+                pins[name] += 1
+            elif words[0] == "*END":
+                name = None
+            elif mapping and len(words) == 2 and words[0].startswith("*"):
+                names[words[0][1:]] = words[1]
+    if not pins:
+        raise EstimateError(f"{path}: no nets")
+    return pins
+
+
 def read_table(path):
-    """Layers with direction, track pitch and capacitance by usage band, from rc_usage.csv."""
+    """Layers with direction, track pitch and capacitance by usage band, and the pin access in um, from rc_usage.csv."""
     if not Path(path).is_file():
         raise EstimateError(f"missing {path}")
     with open(path) as file:
@@ -94,7 +126,15 @@ def read_table(path):
     if not edges or edges[0] != 0.0 or edges != sorted(edges):
         raise EstimateError(f"{path}: usage bands must start at 0 and rise")
     layers = {}
+    access = [row for row in rows[1:] if row[:1] == ["pin_access"]]
+    if len(access) != 1 or len(access[0]) != len(rows[0]) or len(set(access[0][4:])) != 1:
+        raise EstimateError(f"{path}: expected one pin_access row with the same length in um in every band")
+    pin_access = float(access[0][4])
+    if pin_access < 0:
+        raise EstimateError(f"{path}: negative pin access")
     for row in rows[1:]:
+        if row is access[0]:
+            continue
         if len(row) != len(rows[0]) or row[1] not in ("horizontal", "vertical") or row[3] not in ("0", "1"):
             raise EstimateError(f"{path}: unreadable row {row}")
         values = [float(value) for value in row[4:]]
@@ -103,7 +143,7 @@ def read_table(path):
         layers[row[0]] = {"direction": row[1], "pitch": float(row[2]), "counted": row[3] == "1", "capacitance": values}
     if not any(layer["counted"] for layer in layers.values()):
         raise EstimateError(f"{path}: no layer counts toward usage")
-    return edges, layers
+    return edges, layers, pin_access
 
 
 # usage of the global-route grid
@@ -128,6 +168,9 @@ def usage_map(guides, layers, step, dbu):
     A guide box longer than one cell in its layer's direction is a wire,
     which takes one track in each cell that it passes. The counted layers of
     one direction are taken together and divided by their tracks together.
+    Each cell then takes a quarter of the usage of each of its two neighbours
+    across the direction and keeps half of its own, because the detailed
+    route moves wires up to a cell aside from their guides.
     """
     count = {"horizontal": {}, "vertical": {}}
     for boxes in guides.values():
@@ -153,8 +196,17 @@ def usage_map(guides, layers, step, dbu):
     for direction, value in tracks.items():
         if value == 0:
             raise EstimateError(f"table: no {direction} layer counts toward usage")
-    return {direction: {cell: value / tracks[direction] for cell, value in counted.items()}
-            for direction, counted in count.items()}
+    usage = {}
+    for direction, counted in count.items():
+        aside = (0, 1) if direction == "horizontal" else (1, 0)
+        spread = {}
+        for (cell_x, cell_y), value in counted.items():
+            share = value / tracks[direction]
+            for offset, weight in ((-1, 0.25), (0, 0.5), (1, 0.25)):
+                cell = (cell_x + offset * aside[0], cell_y + offset * aside[1])
+                spread[cell] = spread.get(cell, 0.0) + weight * share
+        usage[direction] = spread
+    return usage
 
 
 def band(value, edges):
@@ -210,6 +262,22 @@ def band_lengths(guides, lengths, layers, edges, dbu):
                 raise EstimateError(f"{name}: {length:.1f} um on {layer} but no guide")
             entry[layer] = [length * count / total if total else 0.0 for count in counts]
         result[name] = entry
+    return result
+
+
+def take_pin_access(bands, pins, access):
+    """Shortens each net's lengths in proportion by the length that the estimator counts at its pins.
+
+    The estimator counts a few um of pin access at each pin that the router
+    does not route, which reads short nets high against long ones.
+    """
+    result = {}
+    for name, entry in bands.items():
+        if name not in pins:
+            raise EstimateError(f"{name}: no pins in the estimate")
+        length = sum(sum(values) for values in entry.values())
+        keep = max(KEPT_LENGTH, 1.0 - access * pins[name] / length) if length > 0 else 1.0
+        result[name] = {layer: [value * keep for value in values] for layer, values in entry.items()}
     return result
 
 
@@ -269,9 +337,10 @@ def main():
     args = parser.parse_args()
 
     try:
-        edges, layers = read_table(args.table)
+        edges, layers, access = read_table(args.table)
         lengths = net_lengths(args.layer_estimates, args.unit, layers)
         bands = band_lengths(read_guides(args.guides), lengths, layers, edges, args.dbu)
+        bands = take_pin_access(bands, spef_pins(args.tree), access)
         targets = {name: capacitance(entry, layers) for name, entry in bands.items()}
         scaled = scale_spef(args.tree, targets, args.output)
     except EstimateError as error:
