@@ -802,4 +802,8 @@ module classic_xact #(
     end
   end
 
+  // the scheduler waits for an idle lane, so the transaction context loads only in S_IDLE
+  a_command_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(cmd_sof || cmd_keepalive || cmd_periodic || cmd_drop || cmd_nonperiodic || cmd_abandon) || (state == S_IDLE));
+
 endmodule

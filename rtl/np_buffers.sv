@@ -359,4 +359,21 @@ module np_buffers (
   a_clear_serial: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !clear_valid || !clearing);
 
+  // discard marks only a buffer that the clear in progress waits for
+  for (genvar b = 0; b < 4; b++) begin : g_check
+    a_discard_cleared: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !buffers[b].discard || ((buffers[b].state == NPB_RUNNING) && clearing && clear_mask[b]));
+  end
+
+  // a start never meets a closed window: the lane starts a buffer only after the last one has
+  // reported, and a clear whose window is closed waits for the attempt that the lane is running
+  a_start_lane_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !start_q || !lane_valid);
+
+  a_closed_window: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(clearing && (window == 3'd0)) || (lane_valid && (clear_mask == (4'b0001 << lane_index))));
+
+  // the lane holds np_start low in reset, so start_q is low from the first edge of a reset
+  a_start_low_in_reset: assert property (@(posedge clk) rst_n || !np_start);
+
 endmodule

@@ -776,6 +776,11 @@ module periodic_table #(
   a_serve_after_lookup: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(serve.valid && serve.lookup));
 
+  // the segment count is read only with seg_close_q or done_q, and is then the lane's count of the
+  // cycle before
+  a_seg_count_fresh: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(seg_close_q || done_q) || (seg_count_q == $past(per_seg_count)));
+
   a_take_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(take_q && per_take));
 

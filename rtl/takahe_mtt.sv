@@ -188,6 +188,13 @@ module takahe_mtt #(
     .rst_out_n (fifo_utmi_rst_n)
   );
 
+  // draining rests on these: no side writes while it sees the reader in reset, and each reader pops
+  // every word it sees while it sees the writer in reset
+  a_rx_fifo_quiet: assert property (@(posedge clk_utmi) !core_up |-> !rx_fifo_wr_en);
+  a_tx_fifo_quiet: assert property (@(posedge clk_core) !utmi_up |-> !tx_fifo_wr_en);
+  a_rx_fifo_drain: assert property (@(posedge clk_core) !utmi_up && !rx_fifo_empty |-> rx_fifo_rd_en);
+  a_tx_fifo_drain: assert property (@(posedge clk_utmi) !core_up && !tx_fifo_empty |-> tx_fifo_rd_en);
+
   // each side learns of the other side's reset through a synchronizer
   sync_2ff u_utmi_up_sync (
     .clk   (clk_core),

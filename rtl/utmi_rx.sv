@@ -60,6 +60,10 @@ module utmi_rx (
     end
   end
 
+  // core_up is cleared by this domain's reset, so receiving is clear one edge after any reset
+  a_receiving_core_up: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !core_up |=> !receiving);
+
   // verdict of the last packet: exactly three bytes and no error, kept until the next rise
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,55 +1,186 @@
-Mutant runs on the RTL after the second review
-==============================================
+Mutant runs
+===========
 
-The sign-off command draws 30 mutants over all modules (26 must be caught) and 20
-more in control logic (14). On the RTL of commit f14cf88 and the twelve-run bench of
-commit c05eee8, run ``mut12`` caught 22 of 30 and 15 of 20. Each survivor was worked
-through the RTL and the interface specification; four got a directed part that
-fails on it, and run ``mut13`` (bench of commit 73cd83f) caught 26 of 30 and 15 of 20,
-as did the whole sign-off run ``signoff_r13``.
+The sign-off command draws 30 mutants over all modules, of which 26 must be caught, and 20
+more in control logic, of which 14 must be caught. Runs ``mut12`` and ``mut13`` brought the
+default draw from 22 to 26 caught. Run ``mut14``, on the RTL and bench of commit 7561cc9,
+caught 26 of 30 and 15 of 20, and left the nine survivors below. Each was worked through the
+RTL and the interface specification. Two are shown at the ports by a new part of
+``periodic_in``. The other seven change no port in legal use, and each stands with an
+assertion of the invariant that the reasoning rests on. Run ``mut15`` caught 26 of 30 and 17 of
+20.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 16 16 16 26 26
 
-   * - survivor of ``mut12``
+   * - run
+     - all modules
+     - control logic
+     - bench, wall time of the twelve runs
+     - ``periodic_in``, length in the model
+   * - ``mut14``
+     - 26 of 30
+     - 15 of 20
+     - 74 s
+     - 5,597 us
+   * - ``mut15``
+     - 26 of 30
+     - 17 of 20
+     - 69 s
+     - 5,683 us
+
+The new part adds 86 us to ``periodic_in``, about 0.4 s of wall time. The wall times move with
+the load on the machine by more than that (a bench run alone on the tree of ``mut15`` took 72 s),
+and both runs are over the 40 s that the sign-off command asks for.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
      - outcome
-   * - 0: ``plan_limit[4]`` inverted in ``split_handler``
-     - Caught by a part of ``periodic_out``. The inverted flop also feeds its own
-       hold path, so the bit flips every cycle and every byte commit, two cycles
-       apart, saw the same value. The part slips the clocks inside a 188-byte OUT,
-       and the mutant then drops the chunk.
-   * - 6: ``stop_pending`` stuck at 0 (port 3)
-     - Caught by a part of ``tt_requests``: Stop_TT accepted while a bulk retry is
-       pending. The mutant never ends the retry and never gives its done. The
-       reference model now ends the retries as the specification says.
-   * - 26: the ``RX_DATA`` arm of ``rx_bad`` never taken (port 4)
-     - Caught by a part of ``errors`` with a new device answer (``stuffone:N``): a
-       one where a stuffed zero is due, under a good CRC16. The mutant ACKs it.
-   * - 16: ``port_lowspeed`` in ``hub_sideband`` never reset
-     - Caught by a check in every run: after ``rst_core_n`` rises, ``ds_lowspeed``
-       is 0 up to the fourth clk_core edge and equals ``hc_port_lowspeed`` from the
-       fifth (Interface chapter, downstream ports). The mutant raises it an edge
-       early.
-   * - 10: ``utmi_rx.receiving`` never reset
-     - Survives. The flop still loads ``taking && rx_active`` during reset, and
-       ``taking`` needs ``core_up``, which the UTMI reset clears at once, so it is 0
-       from the first edge. Its only other reader goes to ``utmi_tx``, which is in
-       reset or flushing until two edges after ``core_up``.
-   * - 19: ``both_rst_n`` stuck at 1 (FIFO pointers never cleared)
-     - Survives. Each side drains the FIFO through the pointers it keeps, and nothing
-       is written while either side is seen in reset, so only the pointers' absolute
-       position differs. The bench never stops a clock.
-   * - 24: ``seg_count_q`` never reset (periodic table)
-     - Survives. It loads every cycle, also in reset, and is read only with
-       ``seg_close_q`` or ``done_q``, which are reset.
-   * - 30: bit 34 of ``buffers_next`` stuck at 0 (port 2)
-     - Survives. The bit is buffer 0's ``discard`` in the arm where a DONE or SERVED
-       buffer becomes FREE; every path that sets it also makes the buffer RUNNING, and
-       every path out of RUNNING clears it, so it is always 0 there. A Clear_TT_Buffer
-       on a running buffer 0 was tried and passed on the mutant, as predicted.
+   * - 10, all
+     - ``utmi_rx.receiving`` never reset
+     - Survives in ``mut15``. The flop loads ``taking && rx_active`` in every cycle, also in
+       reset, and ``taking`` needs ``core_up``, which the same reset clears at once, so the flop
+       is 0 from the first edge. Its other reader, ``rx_idle``, is used by ``utmi_tx`` only
+       once that unit has left its flush, two edges after ``core_up``. Assertion
+       ``a_receiving_core_up`` in ``utmi_rx``.
+   * - 19, all
+     - ``both_rst_n`` stuck at 1, so the FIFO pointers are never cleared
+     - Survives in ``mut15``. Each side drains the FIFO through the pointers it keeps, and
+       nothing is written while either side is seen in reset, so only the pointers' absolute
+       position differs. Assertions ``a_rx_fifo_quiet``, ``a_tx_fifo_quiet``,
+       ``a_rx_fifo_drain`` and ``a_tx_fifo_drain`` in ``takahe_mtt``.
+   * - 24, all
+     - ``seg_count_q`` never reset (periodic table, port 4)
+     - Survives in ``mut15``. It loads in every cycle, also in reset, and is read only with
+       ``seg_close_q`` or ``done_q``, which are reset. Assertion ``a_seg_count_fresh`` in
+       ``periodic_table``.
+   * - 30, all
+     - bit 34 of ``buffers_next`` stuck at 0 in the arm of a clear that meets a RUNNING
+       buffer (port 2)
+     - Survives in ``mut15``. The bit is buffer 0's ``discard``, and it can only be 1 there if
+       buffer 0 is marked while a new clear arrives. A mark stands only on a buffer that the
+       clear in progress waits for, and no clear is accepted while one is in progress. Assertion
+       ``a_discard_cleared`` in ``np_buffers``, beside the existing ``a_clear_serial``.
+   * - 99, control
+     - ``seg_started`` of periodic entry 0 stuck at 1 (port 2)
+     - Caught in ``mut15`` by the new part of ``periodic_in``. Entry 0 runs behind an older
+       entry of the same microframe, so its data start inside the slot. The mutant never
+       records that start and answers from the slot's first word, which holds the older
+       entry's data.
+   * - 103, control
+     - ``window[1]`` inverted in ``np_buffers`` (port 1)
+     - Survives in ``mut15``. After a clear of a PENDING buffer the mutant's window reads 6, 7,
+       4, 1 where the design's reads 4, 3, 2, 1, so it is non-zero in the same cycles and
+       expires in the same cycle. A closed window reads 2 and then 3, which matters only if the
+       lane starts a buffer of the clear while it is closed. Assertions ``a_start_lane_free``
+       and ``a_closed_window`` in ``np_buffers``.
+   * - 104, control
+     - ``start_q`` never reset in ``np_buffers`` (port 4)
+     - Survives in ``mut15``. ``np_start`` is a register of the lane with the same reset, so
+       ``start_q`` loads 0 at the first edge of a reset, and every register that it feeds is
+       held in reset until then. Assertion ``a_start_low_in_reset`` in ``np_buffers``.
+   * - 107, control
+     - ``is_iso`` loads in every state of ``classic_xact``, not only in ``S_IDLE`` (port 3)
+     - Survives in ``mut15``. The scheduler gives a command only after the lane has been idle
+       for seven cycles and restarts that count with each command, so no command reaches a lane
+       outside ``S_IDLE``. Assertion ``a_command_idle`` in ``classic_xact``.
+   * - 109, control
+     - ``serve.valid`` stuck at 1 for periodic entry 5 (port 1)
+     - Caught in ``mut15`` by the new part of ``periodic_in``. The last complete-split's pick
+       stays on the serve lines until the next complete-split. Six entries fill port 1, the
+       sixth retires on its final answer, and a new start-split takes entry 5. The mutant
+       serves the new entry at once with the old final answer, retires it when its transaction
+       ends, and the complete-split gets ERR.
 
-The last four are written down as survivors that no port shows in legal use, by the
-reasoning above; none was proved equivalent by the sign-off command. The control
-draw's survivors (99, 103, 104, 107 and 109) were not worked through, as that draw
-passed.
+Both checks are in the last part of ``periodic_in``, and each fails on its mutant in the
+mutant's own run (``mutants/runs/NUMBER.log.cmd`` of ``mut15``)::
+
+   99:  [5673315413] mismatch (case line 299): answer DATA1[9] 4b 0e 51 79 4b 29 8b 35 bb , expected DATA1[9] 4b eb f1 61 18 c7 3d 99 30
+   109: [5671948719] mismatch (case line 297): answer ERR[1] 3c , expected DATA1[8] 4b 56 26 aa 18 7c b3 7a
+
+Assertions seen to fail
+-----------------------
+
+Each assertion was run once on a copy of the RTL that breaks its invariant. The patches are in
+``tests/cases/mutants`` and are applied to a copy of the project, never to the tree::
+
+   rsync -a --exclude /build --exclude /.git ./ build/patch/NAME/
+   patch -d build/patch/NAME -p1 < tests/cases/mutants/NAME.patch
+   cd build/patch/NAME && signoff run signoff/takahe_mtt.toml --only design,bench -j 2 --out build/bench
+
+The table gives the first run that failed in each copy, with its first failing line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - patch
+     - assertion
+     - run and failing line
+   * - ``receiving_across_reset``
+     - ``a_receiving_core_up``
+     - ``reset_core``: ``[35994000] %Error: utmi_rx.sv:64: Assertion failed in
+       takahe_mtt_tb.dut.u_utmi_rx.a_receiving_core_up``
+   * - ``rx_fifo_written_in_reset``
+     - ``a_rx_fifo_quiet``
+     - ``reset_core``: ``[35977000] %Error: takahe_mtt.sv:193: Assertion failed in
+       takahe_mtt_tb.dut.a_rx_fifo_quiet``
+   * - ``tx_fifo_written_in_reset``
+     - ``a_tx_fifo_quiet``
+     - ``reset_utmi``: ``[37366000] %Error: takahe_mtt.sv:194: Assertion failed in
+       takahe_mtt_tb.dut.a_tx_fifo_quiet``
+   * - ``rx_fifo_not_drained``
+     - ``a_rx_fifo_drain``
+     - ``reset_core``: ``[35933000] %Error: takahe_mtt.sv:195: Assertion failed in
+       takahe_mtt_tb.dut.a_rx_fifo_drain``
+   * - ``tx_fifo_not_drained``
+     - ``a_tx_fifo_drain``
+     - ``reset_core``: ``[29944000] %Error: takahe_mtt.sv:196: Assertion failed in
+       takahe_mtt_tb.dut.a_tx_fifo_drain``
+   * - ``seg_count_stale``
+     - ``a_seg_count_fresh``
+     - ``bulk_control``: ``[314038000] %Error: periodic_table.sv:781: Assertion failed in
+       takahe_mtt_tb.dut.g_port[3].u_tt_port.u_periodic.a_seg_count_fresh``
+   * - ``discard_left_set``
+     - ``a_discard_cleared``
+     - ``port_sweep``: ``[528113000] %Error: np_buffers.sv:363: Assertion failed in
+       takahe_mtt_tb.dut.g_port[0].u_tt_port.u_buffers.g_check[1].a_discard_cleared``
+   * - ``start_on_retry``
+     - ``a_start_lane_free``
+     - ``bulk_control``: ``[568045000] %Error: np_buffers.sv:370: Assertion failed in
+       takahe_mtt_tb.dut.g_port[3].u_tt_port.u_buffers.a_start_lane_free``
+   * - ``clearing_left_set``
+     - ``a_closed_window``
+     - ``port_sweep``: ``[528113000] %Error: np_buffers.sv:372: Assertion failed in
+       takahe_mtt_tb.dut.g_port[0].u_tt_port.u_buffers.a_closed_window``
+   * - ``start_high_in_reset``
+     - ``a_start_low_in_reset``
+     - ``bulk_control``: ``[9000] %Error: np_buffers.sv:377: Assertion failed in
+       takahe_mtt_tb.dut.g_port[0].u_tt_port.u_buffers.a_start_low_in_reset``
+   * - ``command_while_busy``
+     - ``a_command_idle``
+     - ``bulk_control``: ``[5892000] %Error: classic_xact.sv:806: Assertion failed in
+       takahe_mtt_tb.dut.g_port[0].u_tt_port.u_xact.a_command_idle``
+
+Limits
+------
+
+- The seven survivors are written down by reasoning, with their assertions checked on the
+  design in every bench run. None was proved equivalent by the sign-off command, and the
+  mutants are simulated without assertions, so the assertions do not catch them.
+- The reasoning for mutant 19 also needs both clocks to run while the resets are held. The
+  interface specification does not state this, and no run stops a clock.
+- No run starts a buffer inside a clear's window, or clears a control key that holds a RUNNING
+  and a PENDING buffer: lines 159 and 237 of ``np_buffers`` are in the coverage report's
+  unreached list for ``mut15``. The argument for mutant 103 covers the start inside the window
+  by reasoning alone, and ``a_start_lane_free`` and ``a_closed_window`` are exercised only by
+  clears that meet a running attempt.
+- The bench's twelve runs took 74 s before this change and 69 s after it, both over 40 s.
