@@ -85,7 +85,7 @@ def sections(path):
         raise InputError(f"missing DEF {path}")
     text = Path(path).read_text()
     result = {}
-    for name in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
+    for name in ("REGIONS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
         found = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
         result[name] = [s.strip() for s in found.group(1).split(";") if s.strip()] if found else []
     die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
@@ -110,7 +110,9 @@ def parse_components(statements, scale, masters):
         place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
         if master not in masters:
             raise InputError(f"no LEF for {master} ({name})")
+        region = re.search(r"\+\s+REGION\s+(\S+)", rest)
         components[name] = {
+            "region": region.group(1) if region else None,
             "master": master,
             "status": place.group(1) if place else "UNPLACED",
             "x": int(place.group(2)) / scale if place else None,
@@ -311,6 +313,32 @@ def check_macros(components, masters, srams, width, height, report):
         report.require(f"abutment {'/'.join(row)}", all(abs(g - ABUTMENT) < 0.5 for g in gaps), f"gaps {[round(g, 2) for g in gaps]} um")
     channel = min(box[k][1] for k in top) - max(box[k][3] for k in lower)
     report.require("north channel", channel >= CHANNEL, f"{channel:.1f} um between the pin edges, at least {CHANNEL}")
+
+
+def check_engines(regions, components, masters, width, report):
+    """Each port's serial engine is bound to a region under its pins, and every one of its cells
+    stands inside it."""
+    boxes = {}
+    for statement in regions:
+        found = re.match(r"-\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        if not found:
+            raise InputError(f"unparsed region: {statement[:80]}")
+        boxes[found.group(1)] = tuple(int(v) / 1000.0 for v in found.groups()[1:])
+    for port in range(4):
+        name = f"engine{port}"
+        centre = (2 * port + 1) * width / 8
+        box = boxes.get(name)
+        report.require(f"{name} region", box is not None and abs((box[0] + box[2]) / 2 - centre) <= 20.0 and box[1] < 10.0,
+                       f"{box} against the pins at x = {centre:.1f}" if box else "no region")
+        members = [n for n, c in components.items() if n.replace("\\", "").startswith(f"g_port[{port}].u_tt_port.u_engine.")]
+        outside = [n for n in members if components[n]["region"] != name or not box
+                   or not inside(box_of(components[n], masters), box)]
+        report.require(f"{name} cells", members and not outside,
+                       f"{len(members)} cells, {len(outside)} outside the region {outside[:2]}")
+
+
+def inside(cell, box):
+    return cell[0] >= box[0] - 1e-3 and cell[1] >= box[1] - 1e-3 and cell[2] <= box[2] + 1e-3 and cell[3] <= box[3] + 1e-3
 
 
 def check_halos(components, masters, srams, blockages, report):
@@ -523,6 +551,7 @@ def main():
         check_halos(components, masters, srams, blockages, report)
         check_straps(components, masters, srams, special, report)
         check_pins(pins, width, height, report)
+        check_engines(data["REGIONS"], components, masters, width, report)
         check_chains(components, masters, nets, pins, report)
     except InputError as error:
         print(f"floorplan check: cannot run: {error}", file=sys.stderr)

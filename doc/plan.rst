@@ -60,53 +60,53 @@ Requests and timing
      - function
    * - ``utmi_rx``
      - utmi
-     - notch corner
+     - by connections, between the UTMI+ pins and the tables
      - writes each received byte, with its start, end and error flags, into the
        receive FIFO at the edge that samples it, the error flag set from the
        packet's first ``utmi_rx_error`` to its end, and keeps the verdict of the
        last packet for ``utmi_tx``
    * - ``utmi_tx``
      - utmi
-     - notch corner
+     - by connections, between the UTMI+ pins and the tables
      - reads the transmit FIFO and drives ``utmi_tx_valid`` and ``utmi_data_out``
        under ``utmi_tx_ready``, starting a packet on its start word once the
        receiver is idle
    * - ``async_fifo``
      - both
-     - notch corner
+     - by connections, between the UTMI+ pins and the tables
      - Gray-pointer FIFO with two-flop synchronizers, 8 x 11 bits for receive and
        16 x 11 bits for transmit
    * - ``packet_rx``
      - core
-     - notch corner
+     - by connections, between the UTMI+ pins and the tables
      - PID check, CRC5 and CRC16, packet lengths, token fields, SOF frame number,
        and the drop of a damaged or unfinished packet
    * - ``split_handler``
      - core
-     - notch corner
+     - by connections, between the UTMI+ pins and the tables
      - decodes start-splits, allocates buffers and entries, writes start-split data,
        answers bulk and control start-splits
    * - ``csplit_matcher``
      - core
-     - notch corner
+     - by connections, between the UTMI+ pins and the tables
      - looks up complete-splits, chooses the answer, serves retries, streams results,
        and writes the serve once the token has ended well
    * - ``tx_composer``
      - core
-     - notch corner
+     - by connections, between the UTMI+ pins and the tables
      - builds answer packets with their CRC16 into the transmit FIFO
    * - ``tt_request``
      - core
-     - notch corner
+     - by connections, between the UTMI+ pins and the tables
      - decodes Clear_TT_Buffer, Reset_TT, Get_TT_State and Stop_TT and carries them
        out on the hub controller's accept
    * - ``uframe_timer``
      - core
-     - notch corner
+     - by connections, between the UTMI+ pins and the tables
      - frame and microframe numbers, lost-SOF recovery, microframe tick
    * - ``hub_sideband``
      - core
-     - west edge
+     - west edge, in a region
      - registers the hub controller's port status and accept, returns the
        translator status and the TT state
    * - ``periodic_table`` (x4)
@@ -119,16 +119,16 @@ Requests and timing
      - the port's four bulk and control descriptors
    * - ``port_scheduler`` (x4)
      - core
-     - south edge, under the port's pins
+     - by connections, between its tables and engine
      - frame counter, budget guards, periodic before non-periodic, classic SOF and
        keep-alive
    * - ``classic_xact`` (x4)
      - core
-     - south edge, under the port's pins
+     - by connections, between its tables and engine
      - one classic transaction at a time, with its timeouts and retries
    * - ``serial_engine`` (x4)
      - core
-     - south edge, under the port's pins
+     - south edge, in a region under the port's pins
      - 10x oversampled receive with edge tracking, NRZI, bit stuffing, SYNC, EOP,
        PRE, full and low speed
    * - ``sram_2p`` (x8)
@@ -144,8 +144,8 @@ Requests and timing
 
 A translator instance ``tt_port`` contains ``periodic_table``, ``np_buffers``,
 ``port_scheduler``, ``classic_xact``, ``serial_engine`` and its two SRAM wrappers. Its
-parts are placed apart, the tables near the matcher and the lane near its transceiver
-pins, and every path between two regions is registered at both ends. The microframe
+parts are placed apart, the tables near the matcher and the serial engine near its
+transceiver pins, and every path between them is registered at both ends. The microframe
 tick and the frame number reach all four lanes through the same number of register
 stages, so every port starts a microframe in the same core cycle.
 
@@ -784,14 +784,14 @@ to the L's outline, the notch's edges included.
          H  +-----------------------------------+
             | ss2         ss0         res0      |
             |           (pins south)            |     notch
-            | north arm, channel 245.2 um       |     (PHY, PLL)
-            |           (pins north)            |
+            | north arm, channel 245.2 um,      |     (PHY, PLL)
+            |    FIFOs     (pins north)         |
             | ss1         res1        mouth     |<- UTMI+, clocks
-       H/2  |                                   +-----------------------------------+
-            |                       upstream    | res2        res3        ss3       |
-            |                       units       |           (pins south)            |
+       H/2  |        upstream units, matcher    +-----------------------------------+
+            |          tables 0 and 1           | res2        res3        ss3       |
+            |                                   |   tables 2, 3  (pins south)       |
             | corner quadrant                   | east arm                          |
-            |     lane 0            lane 1      |     lane 2            lane 3      |
+            |     engine 0          engine 1    |     engine 2          engine 3    |
          0  +-----------------------------------+-----------------------------------+
             0       W/8              3W/8      W/2     5W/8              7W/8       W
 
@@ -801,16 +801,28 @@ Regions and pins
 
 The east row covers the notch's south edge, so the UTMI+ pins and both clock pins
 stand on the notch's west edge, grouped next to the corner, between the corner
-quadrant and the north top row. The upstream units sit in the corner quadrant's
-north-east corner against those pins, with the tables of ports 0 and 1 towards the
-north channel and those of ports 2 and 3 towards the east arm.
+quadrant and the north top row. Port p's pins are centred at x = (2p+1)W/8, that is
+at 347.8, 1,043.3, 1,738.8 and 2,434.3 um, so ports 0 and 1 lie in the corner
+quadrant and ports 2 and 3 in the east arm, where the east row leaves
+464.9 - 20 = 444.9 um of rows below its halo. The hub controller's sideband, the
+resets and scan stand on the west edge.
 
-Each port's lane sits at the south edge under its transceiver pins. Port p's pins are
-centred at x = (2p+1)W/8, that is at 347.8, 1,043.3, 1,738.8 and 2,434.3 um, so
-ports 0 and 1 lie in the corner quadrant and ports 2 and 3 in the east arm, where
-the east row leaves 464.9 - 20 = 444.9 um of rows below its halo. The hub
-controller's sideband, the resets and scan stand on the west edge, with
-``hub_sideband`` and the scan registers beside them.
+Two kinds of unit are bound to regions (``flow/regions.tcl``), since their pins fix
+their place: each port's serial engine to a region 300 um wide and 150 um deep at the
+south edge, centred on its pins, and ``hub_sideband`` to one 250 um wide beside the
+hub controller's pins. The netlist is flat, so a region binds the unit's registers
+and clock gates, and the placer brings their logic along. Every other unit is placed
+by its connections. The tables gather around the matcher, between the SRAM rows and
+the engines, and the scheduler and transaction logic of each port between its
+tables and its engine. The upstream units sit in the north half of the corner
+quadrant and the FIFOs in the north channel, between the UTMI+ pins and the tables.
+
+The upstream units were first bound beside the UTMI+ pins, and each port's scheduler
+and transaction logic with its engine. In runs ``flow_r16`` to ``flow_r18`` the global
+route then overflowed at the notch corner and in the 10.8 um strip between the east
+row and the notch, and with whole lanes bound the wire grew by 46%. With only the
+engines and the sideband bound (``flow_r19``) the wire grew by 9% and the route was
+clean. The floorplan check holds every engine cell inside its region.
 
 The north channel opens into the corner quadrant east of the lower row, and that
 mouth gets a soft placement blockage so that the paths between the channel and the
@@ -874,13 +886,13 @@ Clock tree
 
 ``clk_core`` is balanced from its pin at the notch corner to every register and SRAM
 clock pin. At every corner the registers on port paths must lie within 300 ps of the
-mean arrival, or 500 ps where macros are on the clock. The south-edge lanes span the
-full width, so the tree is one balanced trunk to the lanes, the arms and the corner
-rather than a set of local trees.
+mean arrival, or 500 ps where macros are on the clock. The serial engines at the
+south edge span the full width, so the tree is one balanced trunk to the engines,
+the arms and the corner rather than a set of local trees.
 
 The notch corner lies at x = W/2, above the middle of the south edge, and the trunk
 can run south from the pins and split east and west with equal branches, 348 um to
-the lanes of ports 1 and 2 and 1,043 um to those of ports 0 and 3. The north arm is
+the engines of ports 1 and 2 and 1,043 um to those of ports 0 and 3. The north arm is
 reached through the channel mouth, and the west edge's sideband registers at about
 1.39 mm from the pin.
 

@@ -54,6 +54,7 @@ export SCAN_UTMI_CHAINS = 1
 # placement: cells take about 38% of the rows that the SRAMs leave; 0.60 lets each unit gather
 # near its SRAMs and pins without crowding them
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_post.tcl
 
