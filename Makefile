@@ -9,6 +9,8 @@ all: lint bench
 
 
 include flow/flow.mk
+include flow/handoff.mk
+include flow/records.mk
 include flow/docs.mk
 include checks/checks.mk
 
@@ -59,8 +61,21 @@ ci:
 signoff:
 	bash scripts/signoff.sh
 
-# RECORD=1 writes the run's figures to runs/signoff.csv, which later runs are compared with
+# RECORD=1 writes the run's figures to runs/signoff.csv, which later runs are compared with;
+# RELEASE=1 applies the release bars, which allow nothing pending and compare with that record
 signoff-command:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) --out $(SIGNOFF_OUT)/takahe_mtt
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) $(if $(RELEASE),--release) \
+	  --out $(SIGNOFF_OUT)/takahe_mtt
 
 .PHONY: signoff-command
+
+# IHP's extra DRC rules, which the whole run leaves out at this size, on the layout in FLOW (the
+# flow's own by default); the configuration is copied with only extra_rules turned on
+DRC_EXTRA_FLOW ?= build/flow
+drc-extra:
+	mkdir -p build/drc_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > build/drc_extra/takahe_mtt.toml
+	grep -q '^extra_rules = true$$' build/drc_extra/takahe_mtt.toml
+	signoff run build/drc_extra/takahe_mtt.toml --only drc -j 3 -D flow=$(DRC_EXTRA_FLOW) --out $(SIGNOFF_OUT)/drc_extra
+
+.PHONY: drc-extra

@@ -36,7 +36,13 @@ step scan_shift make scan-shift SCAN_NETLIST=$netlist
 step four_state make four-state FOUR_STATE_NETLIST=$netlist
 step floorplan_check make floorplan-check
 step rc_correlation make rc-correlation RUN=$run_name
+step rc_classes make rc-classes RUN=$run_name
 step stage_margins make margin-check RUN=$run_name
+step hold_report make hold-report
+
+# hand-off views of the same layout, read back against this run's timing
+step handoff make handoff
+step handoff_readback make handoff-readback HANDOFF_SIGNOFF_REPORT=build/signoff/takahe_mtt/report.json
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
