@@ -129,7 +129,7 @@ has been run on the RTL that the specification describes.
      - Every gating cell drives exactly one clock buffer of drive 2 or more.
      - sign-off's clock-pin slew check after the clock tree, and the flow's check
        that no drive-1 cell other than the gate is on a clock net, both in the
-       clock-tree milestone
+       routed block, and the flow's check also at the end of the clock-tree stage
      - The flow's clock-cell check finds no drive-1 cell other than the gate
        on a clock net of ``flow_r9``, and sign-off's clock-pin slew passes (58
        ps at the typical corner on ``flow_r8``).

@@ -13,3 +13,29 @@ flow_r7,finish,1.033,0.000,0.072,0,0,
 flow_r8,finish with ECO,0.115,0.000,0.078,0,0,1563420
 flow_r9,finish with ECO,0.942,0.000,0.072,0,0,1572405
 flow_r12,finish with ECO,0.729,0.000,0.074,0,0,1589638
+rc_r1,finish,0.942,,0.072,,0,
+rc_t1,detailed route and finish,0.367,,,,,
+rc_d1,detailed route trial on rc_r1's global route,0.942,,0.072,,,
+rc_d2,detailed route trial on rc_r1's global route,0.681,,0.026,,,
+rc_d3,detailed route trial on rc_r1's global route,0.832,,0.082,,,
+rc_d4,detailed route trial on rc_r1's global route,0.975,,0.082,,,
+rc_d5,detailed route trial on rc_r1's global route,0.775,,0.058,,,
+rc_d6,detailed route trial on rc_r1's global route,0.834,,0.075,,,
+rc_d7,detailed route trial on rc_r1's global route,0.966,,0.074,,,
+rc_d8,detailed route trial on rc_r1's global route,0.854,,0.064,,,
+rc_t2,finish,0.864,,,,,
+rc_t3,finish,,,,,,
+rc_r2,finish,,,0.033,,,
+rc_r3,finish,,,0.043,,,
+rc_d9,detailed route trial on rc_r3's global route,0.878,,0.086,,,
+rc_d10,detailed route trial on rc_r3's global route,0.940,,0.043,,,
+rc_d11,detailed route trial on rc_r3's global route,0.919,,0.089,,,
+rc_d12,detailed route trial on rc_r3's global route,0.795,,0.090,,,
+rc_d13,detailed route trial on rc_r3's global route,0.931,,0.065,,,
+rc_d14,detailed route trial on rc_r3's global route,0.839,,0.082,,,
+rc_d15,detailed route trial on rc_r3's global route,0.991,,0.072,,,
+rc_r4,finish,0.564,,0.028,,,
+rc_r5,finish,0.936,,0.072,,0,
+mut12,mutants on RTL,,,,,,
+mut13,mutants on RTL,,,,,,
+flow_r13,finish with ECO,1.054,0.000,0.054,0,0,1589648
