@@ -69,7 +69,9 @@ def elaborate(design_file, root, liberty, work, timeout):
     netlist.unlink(missing_ok=True)
     includes = " ".join(f"-I {root / folder}" for folder in design.get("inc", []))
     script = [f"read_liberty -lib {path}" for path in liberty]
-    script += [f"read_slang --top {top} {includes} " + " ".join(str(root / name) for name in files),
+    # the check reads registers and their resets; the RTL's property assertions use forms that
+    # this front end does not elaborate, and they hold no register
+    script += [f"read_slang --ignore-assertions --top {top} {includes} " + " ".join(str(root / name) for name in files),
                f"hierarchy -top {top}", "proc", "flatten", "opt_clean", f"write_json {netlist}"]
     try:
         result = subprocess.run(["yosys", "-q", "-l", str(work / "elaborate.log"), "-p", "; ".join(script)],

@@ -285,9 +285,13 @@ usage bands from 0 upwards in steps of 0.1, the last from 0.6 upwards.
 Usage is the share of a gcell's tracks that global-route wires take, counted over
 the layers of one direction together (Metal2 and Metal4, Metal3 and Metal5). A guide
 box that runs through more than one gcell along its layer's direction takes a track
-in each gcell that it passes. ``usage_capacitance.py`` shares each net's length on a
-layer out over the bands of the gcells that its guides pass on that layer, and prices
-it by the table. Each net of the layer-table estimate is then scaled to that total,
+in each gcell that it passes. Because the detailed route moves wires up to a gcell
+aside from their guides, a gcell's usage is taken as half its own plus a quarter of
+each neighbour across the wire's direction. ``usage_capacitance.py`` shares each net's
+length on a layer out over the bands of the gcells that its guides pass on that
+layer, and prices it by the table. Each pin first takes a fixed length off its net
+(``pin_access`` in the table, 1.5 um, never more than half the net), since the
+estimate counts wire into every pin that the router reaches by a via. Each net of the layer-table estimate is then scaled to that total,
 and the corners scale the result as they scale the extraction. The stage's timing
 report and the detailed-route hook read this estimate. The repairs at global route
 run before it and see the layer table.
@@ -297,7 +301,8 @@ the run. A layer that carries less than 5% of the wire of the nets over 100 um g
 one value for every band and counts toward no usage. A band with less than 1% of its
 layer's wire shares the value of the band below it, and a sparse lowest band that of
 the band above. The values are chosen by least squares on the relative error of the
-nets routed over 100 um. The fit stops when fewer than 100 of those nets, or fewer
+nets routed over 100 um, for each pin access from 0 to 4 um in steps of 0.1 um, and
+the fit keeps the pin access with the least error. The fit stops when fewer than 100 of those nets, or fewer
 than 99% of them, have both an estimate and an extraction, and when any value comes
 out at zero or less. A table is judged by ``make rc-correlation RUN=...`` on a later
 run and never on its own fit run.
