@@ -30,7 +30,27 @@ proc misses {} {
             dict lappend found limits "$count pins over their $limit limit"
         }
     }
+    shift_mode
+    foreach {limit count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count]] {
+        if {$count > 0} {
+            dict lappend found shift_limits "$count pins over their $limit limit in shift"
+        }
+    }
+    func_mode
     return $found
+}
+
+# the session times func, where case analysis holds scan_en and scan_mode at 0 and leaves the scan
+# enable tree out of the electrical checks; sign-off also checks shift, so the ECO looks at both
+proc shift_mode {} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    set_case_analysis 1 [get_ports scan_mode]
+}
+
+proc func_mode {} {
+    unset_case_analysis [get_ports scan_mode]
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
 # the routed slack must also stay at or above the global route's prediction less that stage's margin
@@ -109,6 +129,11 @@ for {set round 1} {$round <= $rounds && [dict size $left]} {incr round} {
     global_route -start_incremental
     if {[dict exists $left limits]} {
         repair_design -verbose
+    }
+    if {[dict exists $left shift_limits]} {
+        shift_mode
+        repair_design -verbose
+        func_mode
     }
     if {[dict exists $left setup]} {
         repair_timing -setup -setup_margin $::setup_floor -verbose
