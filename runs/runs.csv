@@ -39,3 +39,16 @@ rc_r5,finish,0.936,,0.072,,0,
 mut12,mutants on RTL,,,,,,
 mut13,mutants on RTL,,,,,,
 flow_r13,finish with ECO,1.054,0.000,0.054,0,0,1589648
+flow_r14,finish with ECO,1.028,0.000,0.084,0,0,1587659
+flow_r15,finish with ECO,1.045,0.000,0.046,0,0,1585442
+rc_r6,finish with ECO,0.864,0.000,0.080,0,0,1585770
+rc_r7,finish with ECO,1.052,0.000,0.086,0,0,1587686
+flow_r16,global route (stopped),,,,473,,
+flow_r17,global route (stopped),,,,160,,
+flow_r18,global route (stopped),,,,71,,
+flow_r19,finish with ECO,1.020,0.000,0.024,0,0,1588084
+mut14,mutants on RTL,,,,,,
+mut15,mutants on RTL,,,,,,
+handoff_r1,hand-off views of flow_r13,1.055,,0.064,,,
+signoff_r14,sign-off of flow_r19 (stopped),1.020,,0.024,0,0,1588084
+flow_r20,finish with ECO,1.022,0.000,0.023,0,0,1588191
