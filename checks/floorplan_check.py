@@ -19,6 +19,7 @@ SRAM = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 UTILIZATION = 0.52
 UTILIZATION_BAND = 0.04
 MACRO_MARGIN = 10.0
+ROW_HEIGHT = 3.78
 ABUTMENT = 5.0
 CHANNEL = 160.0
 VDD_BAND = 47.045
@@ -238,6 +239,13 @@ def check_notch(data, components, masters, pins, blockages, special, notch, repo
         if overlaps((x, y, x + int(count) * int(step) / scale, y + 1.0), notch):
             rows.append((x, y))
     report.require("notch rows", not rows, f"{len(rows)} rows reach into the notch")
+    edge = []
+    for x, y, count, _, step, _ in data["rows"]:
+        x, y = int(x) / scale, int(y) / scale
+        if abs(y + ROW_HEIGHT - notch[1]) < 0.01 and x + int(count) * int(step) / scale > notch[0] + 0.01:
+            edge.append((x, y))
+    report.require("notch edge rows", not edge,
+                   f"{len(edge)} rows east of the corner have their upper rail on the notch's south edge {edge[:2]}")
     wires = [(net, shape[0]) for net, shapes in special.items() for shape in shapes if overlaps(shape[1:], notch)]
     report.require("notch straps", not wires, f"{len(wires)} supply shapes in the notch {wires[:3]}")
     pin_shapes = [name for name, pin in pins.items() for shape in pin["shapes"] if overlaps(shape[1:], notch)]

@@ -12,9 +12,11 @@ set notch_y [expr {$height / 2}]
 set notch [list $notch_x $notch_y $width $height]
 set notch_dbu [lmap value $notch {ord::microns_to_dbu $value}]
 
+# rows that reach the notch stop at its west edge; that includes the top row of the south half, whose
+# upper rail lies on the notch's south edge, where the grid puts no via east of the corner
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= [lindex $notch_dbu 1] || [$box xMax] <= [lindex $notch_dbu 0]} {
+    if {[$box yMax] < [lindex $notch_dbu 1] || [$box xMax] <= [lindex $notch_dbu 0]} {
         continue
     }
     set name [$row getName]
