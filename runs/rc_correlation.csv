@@ -17,3 +17,4 @@ flow_r14,7718,-1.0,95.9,-4.0,met
 flow_r15,7516,-0.9,95.6,-3.4,met
 rc_r6,7510,-1.2,96.7,-2.7,met
 rc_r7,7699,-1.1,96.8,-3.0,met
+flow_r21,7945,-1.6,96.1,-3.7,met

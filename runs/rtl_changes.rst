@@ -95,3 +95,10 @@ names them DR-12 to DR-15.
    * - f14cf88
      - A finished periodic IN that lost an unserved segment to aging answers ERR.
      - Bench the segment_aged part of ``test=periodic_in``: DATA0 or DATA1 with the remaining data only.
+   * - 58941fb
+     - Assertions only, in ``utmi_rx``, ``takahe_mtt``, ``periodic_table``,
+       ``np_buffers`` and ``classic_xact``: the invariants on which the surviving
+       mutants' reasoning rests. No statement that synthesis reads changed, and
+       the synthesized netlist is the same file, byte for byte, as that of
+       ``flow_r15``.
+     - Mutant survivors 10, 19, 24, 30, 103, 104 and 107 (``runs/mutants.rst``).

@@ -52,3 +52,6 @@ mut15,mutants on RTL,,,,,,
 handoff_r1,hand-off views of flow_r13,1.055,,0.064,,,
 signoff_r14,sign-off of flow_r19 (stopped),1.020,,0.024,0,0,1588084
 flow_r20,finish with ECO,1.022,0.000,0.023,0,0,1588191
+flow_r21,finish with ECO,1.022,0.000,0.023,0,0,1588191
+signoff_r15,sign-off of flow_r21,1.016,,0.021,0,0,1588191
+flow_r22,finish,0.959,0.000,0.085,0,0,1588902

@@ -35,3 +35,7 @@ flow_r15,synthesis,-1.030,0.050,1.045,1.045,-2.075,-2.075,yes,no
 flow_r15,placement,0.931,0.050,1.045,1.045,-0.114,-0.114,yes,no
 flow_r15,clock_tree,1.095,0.050,1.045,1.045,0.050,0.050,yes,no
 flow_r15,global_route,0.823,0.050,1.045,1.045,-0.222,-0.222,yes,no
+flow_r21,synthesis,-1.030,0.050,1.020,1.022,-2.050,-2.052,yes,yes
+flow_r21,placement,0.943,0.050,1.020,1.022,-0.077,-0.079,yes,yes
+flow_r21,clock_tree,1.048,0.050,1.020,1.022,0.028,0.026,yes,yes
+flow_r21,global_route,0.787,0.050,1.020,1.022,-0.233,-0.235,yes,yes
