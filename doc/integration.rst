@@ -77,7 +77,8 @@ run record ``handoff``.
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The timing models are extracted from the routed block at the fixed corners above.
+- The timing models are extracted from the routed block at the fixed corners above,
+  one corner a session.
   They carry no on-chip variation beyond the block's own constraints, which derate
   early paths by 0.95 and late paths by 1.05 and add the clock uncertainties given
   under Clocks and resets.
@@ -87,9 +88,19 @@ What the models leave out
   scaled by 1.112 and 0.893, the spread of the kit's maximum and minimum rule sets,
   and its resistance kept.
 - Mode ``shift`` has no model at the typical corner.
+- The arcs start at the pins, without the chip's drivers, which see each pin's
+  capacitance. Setup and hold include the block's own derates, and the
+  clock-to-output arcs carry none, so the chip applies its own.
+- Each port net's wire is lumped into its pin, so a model's port slack can differ
+  from the flat timing by a few tens of picoseconds on a long port net (run record
+  ``handoff``).
+- ``scan_en`` and ``scan_mode`` have no arcs in ``func``, and ``scan_mode`` none in
+  ``shift``, since case analysis holds them. The resets carry recovery checks
+  against both clocks, but not the block's own one-period bound on them.
+- No internal path of the block is in the models.
 - Power comes from one workload, the bench run ``workload`` with all four classic
   buses busy, on the final netlist at the typical corner and without glitches
-  (36.0 mW in run ``signoff_r13``). The eight SRAMs drew 0.0045 mW together in that
+  (35.9 mW in run ``signoff_r16``). The eight SRAMs drew 0.0045 mW together in that
   workload (run ``signoff_full2``), while one write on every clk_core cycle would
   cost each of them 2.8 mW (23.5 pJ a write in the typical Liberty).
 
@@ -322,9 +333,9 @@ drop down to the feed points, the TopVia2 cuts included.
      - layout
      - drop at the feed points
      - limit
-   * - ``signoff_r13``
-     - ``flow_r13``
-     - 0.074% (0.886 mV)
+   * - ``signoff_r16``
+     - ``flow_r23``
+     - 0.066% (0.79 mV)
      - 3% (36 mV) on each rail
 
 
@@ -592,13 +603,13 @@ the Specification, so neither names a run.
      - kind
      - run
    * - static drop at the rule's feed points
-     - 0.074% (0.886 mV)
+     - 0.066% (0.79 mV)
      - measured
-     - ``signoff_r13``
+     - ``signoff_r16``
    * - power of the workload
-     - 36.0 mW
+     - 35.9 mW
      - measured
-     - ``signoff_r13``
+     - ``signoff_r16``
    * - static drop at the rule's worst offset
      - 1.03 mV on VDD, 0.85 mV on VSS
      - measured
@@ -638,11 +649,11 @@ the Specification, so neither names a run.
    * - pin centres and core rows
      - pin table, Outline, Keep-outs
      - measured
-     - ``flow_r15``
+     - ``flow_r23``
    * - scan chain lengths
      - chain table
      - measured
-     - ``flow_r15``
+     - ``flow_r23``
    * - SRAM clearance to the notch
      - 10.81 um and 10.19 um
      - derived from the floorplan script

@@ -409,29 +409,34 @@ Correlation on the released layout
 
 The method and every earlier run are in the run record *Correlation of the estimates
 with the routed block*, and the targets in the specification's Flow set-up section.
-The figures below are those of layout ``flow_r14``, from ``runs/rc_correlation.csv``
-and ``runs/stage_margins.csv``.
+The figures below are those of layout ``flow_r23``, which the release was built
+from, as its whole sign-off run ``signoff_r16`` measured them (``runs/rc_correlation.csv``
+and ``runs/stage_margins.csv``).
 
-.. list-table:: Correlation of flow_r14
+.. list-table:: Correlation of flow_r23
    :header-rows: 1
    :widths: 46 38 16
 
    * - figure
-     - ``flow_r14``
+     - ``flow_r23``
      - verdict
-   * - mean capacitance error, 7,718 nets over 100 um
+   * - mean capacitance error, 7,738 nets over 100 um
      - -1.0%
      - met
    * - nets within 20% of extraction
-     - 95.9%
+     - 96.7%
      - met
    * - routed slack against the global-route prediction less its margin
-     - +1.028 ns before and after the ECO, against at least +0.568 ns (+0.735 ns
-       less 0.167 ns)
+     - +0.959 ns before the ECO, which found nothing to repair, against at least
+       +0.751 ns (+0.801 ns less 0.050 ns)
      - met
+   * - largest stage loss against its margin
+     - clock tree, 0.093 ns
+     - over the 0.050 ns margin of that run
 
-``flow_r14`` ran with the earlier global-route margin of 0.167 ns, and its routed
-slack also lies above the global-route prediction less the derived margin.
+The clock tree's loss on ``flow_r23`` is the largest of the record, so the margins
+now take that run into their basis and give the clock tree 0.100 ns. The other
+margins stayed at one step.
 
 The estimates are weakest on nets that cross the SRAM rows. On ``rc_r5`` the worst net
 crosses the north lower row, which the global route passes round its east end while

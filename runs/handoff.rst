@@ -150,6 +150,30 @@ would therefore miss a wrongly scaled corner on this block, and the capacitance 
 port comparisons are the ones that catch it.
 
 
+On the closing layout
+---------------------
+
+The whole sign-off run ``signoff_r16`` built the views again from its own layout,
+``flow_r23``, and read them back against its own report (run ``handoff_r2``): 97 s
+for the views and 54 s for the read-back, with no figure out of its tolerance.
+
+::
+
+  corner  check      read back    sign-off  difference
+  slow    setup         0.9603      1.0258     -0.0655
+  slow    hold          0.2582      0.2524     +0.0058
+  fast    setup         3.1386      3.1447     -0.0061
+  fast    hold          0.0846      0.0820     +0.0026
+
+The SPEFs carry 2.0%, 2.8% and 4.3% more wire capacitance than sign-off's
+extraction at the slow, typical and fast corners. The slow setup slack reads 66 ps
+under sign-off's, which is the extractor's difference on the worst path and stays
+within the 0.167 ns tolerance. The largest difference between a model's port slack
+and the flat one is 30 ps (``utmi_rx_valid`` setup at the slow corner), against
+113 ps on ``flow_r13``, where ``hc_port_lowspeed[3]`` ran 0.31 pF of wire to a
+sideband that now stands in its region beside the pins.
+
+
 Not checked
 -----------
 

@@ -39,3 +39,7 @@ flow_r21,synthesis,-1.030,0.050,1.020,1.022,-2.050,-2.052,yes,yes
 flow_r21,placement,0.943,0.050,1.020,1.022,-0.077,-0.079,yes,yes
 flow_r21,clock_tree,1.048,0.050,1.020,1.022,0.028,0.026,yes,yes
 flow_r21,global_route,0.787,0.050,1.020,1.022,-0.233,-0.235,yes,yes
+flow_r23,synthesis,-1.030,0.050,0.959,0.959,-1.989,-1.989,yes,no
+flow_r23,placement,0.928,0.050,0.959,0.959,-0.031,-0.031,yes,no
+flow_r23,clock_tree,1.052,0.050,0.959,0.959,0.093,0.093,no,no
+flow_r23,global_route,0.801,0.050,0.959,0.959,-0.158,-0.158,yes,no
