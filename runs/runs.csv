@@ -55,3 +55,7 @@ flow_r20,finish with ECO,1.022,0.000,0.023,0,0,1588191
 flow_r21,finish with ECO,1.022,0.000,0.023,0,0,1588191
 signoff_r15,sign-off of flow_r21,1.016,,0.021,0,0,1588191
 flow_r22,finish,0.959,0.000,0.085,0,0,1588902
+flow_r23,finish,0.959,0.000,0.085,0,0,1588902
+signoff_r16,sign-off of flow_r23,1.026,,0.052,0,0,1588902
+handoff_r2,hand-off views of flow_r23,0.960,,0.085,,,
+flow_r24,finish,1.025,0.000,0.088,0,0,1588907
