@@ -113,9 +113,12 @@ south-west corner. The notch, the box's north-east quarter from (1,391.04, 695.5
 to (2,782.08, 1,391.04), lies outside the block, which is the L of the other three
 quarters with an area of 1.5 H\ :sup:`2` = 2,902,488 um\ :sup:`2`. The rows of the
 core keep one row (3.78 um) from the north and south edges and 3.84 um from the
-west and east edges, and run up to the notch's edges. The corners come from the die
-and core areas of the flow's settings and from the floorplan script, which cuts the
-rows of the north arm at the notch.
+west and east edges, and run up to the notch's west edge. The floorplan script cuts
+the rows of the north arm at the notch, and also the top row of the south half,
+whose upper rail would lie on the notch's south edge, where the grid does not reach.
+The rows of the east arm therefore end at y = 691.74 um, one row below the notch.
+The corners come from the die and core areas of the flow's settings and from the
+floorplan script.
 
 .. list-table:: Corners of the L (um)
    :header-rows: 1
@@ -131,10 +134,10 @@ rows of the north arm at the notch.
      - (2,778.24, 3.78)
    * - east arm, north-east
      - (2,782.08, 695.52)
-     - (2,778.24, 695.52)
+     - (2,778.24, 691.74)
    * - notch corner
      - (1,391.04, 695.52)
-     - (1,391.04, 695.52)
+     - (1,391.04, 691.74)
    * - north arm, north-east
      - (1,391.04, 1,391.04)
      - (1,391.04, 1,387.26)
