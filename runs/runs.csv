@@ -59,3 +59,4 @@ flow_r23,finish,0.959,0.000,0.085,0,0,1588902
 signoff_r16,sign-off of flow_r23,1.026,,0.052,0,0,1588902
 handoff_r2,hand-off views of flow_r23,0.960,,0.085,,,
 flow_r24,finish,1.025,0.000,0.088,0,0,1588907
+flow_r25,finish,1.025,0.000,0.088,0,0,1588907

@@ -43,3 +43,7 @@ flow_r23,synthesis,-1.030,0.050,0.959,0.959,-1.989,-1.989,yes,no
 flow_r23,placement,0.928,0.050,0.959,0.959,-0.031,-0.031,yes,no
 flow_r23,clock_tree,1.052,0.050,0.959,0.959,0.093,0.093,no,no
 flow_r23,global_route,0.801,0.050,0.959,0.959,-0.158,-0.158,yes,no
+flow_r25,synthesis,-1.030,0.050,1.025,1.025,-2.055,-2.055,yes,no
+flow_r25,placement,0.928,0.050,1.025,1.025,-0.097,-0.097,yes,no
+flow_r25,clock_tree,1.052,0.100,1.025,1.025,0.027,0.027,yes,no
+flow_r25,global_route,0.801,0.050,1.025,1.025,-0.224,-0.224,yes,no
