@@ -100,7 +100,7 @@ What the models leave out
 - No internal path of the block is in the models.
 - Power comes from one workload, the bench run ``workload`` with all four classic
   buses busy, on the final netlist at the typical corner and without glitches
-  (35.9 mW in run ``signoff_r16``). The eight SRAMs drew 0.0045 mW together in that
+  (35.9 mW in run ``signoff_r18``). The eight SRAMs drew 0.0045 mW together in that
   workload (run ``signoff_full2``), while one write on every clk_core cycle would
   cost each of them 2.8 mW (23.5 pJ a write in the typical Liberty).
 
@@ -336,8 +336,8 @@ drop down to the feed points, the TopVia2 cuts included.
      - layout
      - drop at the feed points
      - limit
-   * - ``signoff_r16``
-     - ``flow_r23``
+   * - ``signoff_r18``
+     - ``flow_r26``
      - 0.066% (0.79 mV)
      - 3% (36 mV) on each rail
 
@@ -608,11 +608,11 @@ the Specification, so neither names a run.
    * - static drop at the rule's feed points
      - 0.066% (0.79 mV)
      - measured
-     - ``signoff_r16``
+     - ``signoff_r18``
    * - power of the workload
      - 35.9 mW
      - measured
-     - ``signoff_r16``
+     - ``signoff_r18``
    * - static drop at the rule's worst offset
      - 1.03 mV on VDD, 0.85 mV on VSS
      - measured
@@ -652,11 +652,11 @@ the Specification, so neither names a run.
    * - pin centres and core rows
      - pin table, Outline, Keep-outs
      - measured
-     - ``flow_r23``
+     - ``flow_r26``
    * - scan chain lengths
      - chain table
      - measured
-     - ``flow_r23``
+     - ``flow_r26``
    * - SRAM clearance to the notch
      - 10.81 um and 10.19 um
      - derived from the floorplan script

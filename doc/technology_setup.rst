@@ -409,34 +409,35 @@ Correlation on the released layout
 
 The method and every earlier run are in the run record *Correlation of the estimates
 with the routed block*, and the targets in the specification's Flow set-up section.
-The figures below are those of layout ``flow_r23``, which the release was built
-from, as its whole sign-off run ``signoff_r16`` measured them (``runs/rc_correlation.csv``
+The figures below are those of layout ``flow_r26``, which release 1.0 was built
+from, as its release run ``signoff_r18`` measured them (``runs/rc_correlation.csv``
 and ``runs/stage_margins.csv``).
 
-.. list-table:: Correlation of flow_r23
+.. list-table:: Correlation of flow_r26
    :header-rows: 1
    :widths: 46 38 16
 
    * - figure
-     - ``flow_r23``
+     - ``flow_r26``
      - verdict
-   * - mean capacitance error, 7,738 nets over 100 um
+   * - mean capacitance error, 7,745 nets over 100 um
      - -1.0%
      - met
    * - nets within 20% of extraction
-     - 96.7%
+     - 96.6%
      - met
    * - routed slack against the global-route prediction less its margin
-     - +0.959 ns before the ECO, which found nothing to repair, against at least
+     - +1.025 ns before the ECO, which found nothing to repair, against at least
        +0.751 ns (+0.801 ns less 0.050 ns)
      - met
    * - largest stage loss against its margin
-     - clock tree, 0.093 ns
-     - over the 0.050 ns margin of that run
+     - clock tree, 0.027 ns against 0.100 ns
+     - within
 
-The clock tree's loss on ``flow_r23`` is the largest of the record, so the margins
-now take that run into their basis and give the clock tree 0.100 ns. The other
-margins stayed at one step.
+On ``flow_r23`` the clock tree lost 0.093 ns, the largest loss of the record, against
+the 0.050 ns that the margins gave it then. The margins took that run into their
+basis and give the clock tree 0.100 ns, and the wider margin changed the repair
+after the tree and the layout that followed.
 
 The estimates are weakest on nets that cross the SRAM rows. On ``rc_r5`` the worst net
 crosses the north lower row, which the global route passes round its east end while

@@ -1,22 +1,32 @@
-drc_extra: IHP's extra rules on the routed flow_r9
+drc_extra: IHP's extra rules on the released layout
 ===================================================
 
 The whole sign-off runs leave IHP's extra DRC rules out (``[decks] extra_rules =
-false``), as the sign-off command does for a release of over 10,000 cells. They were
-run once on the routed layout of ``flow_r9`` (RTL of commit 9f32fdb), with a copy of
-the configuration whose only change was ``extra_rules = true``:
+false``), as the sign-off command does for a release of over 10,000 cells.
+``make drc-extra`` runs them on one layout with a copy of the configuration whose
+only change is ``extra_rules = true``, and only the drc check::
 
-::
+  signoff run build/drc_extra/takahe_mtt.toml --only drc -j 3 -D flow=<layout> --out <folder>
 
-  signoff run CONFIG --only drc -j 3 -D flow=build/flow_next --out build/signoff/drc_extra
+Run ``drc_extra_r24`` took the layout of ``flow_r24``, built with the flow of commit a0c6ad4,
+which has the same DEF as ``flow_r25`` (the record run ``signoff_r17``) and
+``flow_r26`` (the release run ``signoff_r18``), and the same GDS but for the dates in
+its headers (compared record by record with those left out)::
 
-::
-
-  PASS  drc          3 of 3 items passed, 3874 s
+  PASS  drc          3 of 3 items passed, 4178 s
           note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
           note: density was not checked
 
-The deck ran 862 rules, main and extra, with no marker, and the GDS matched the
-database (no missing shape, no differing cell). The run took 65 minutes, mostly on
-one core per deck. Density rules were not run, as in every sign-off run of the block.
-A later layout needs the same run again before its extra rules can be called clean.
+The GDS matched the database, and each deck, main and extra (``front``, ``back``,
+``wells`` and ``extra0`` to ``extra5``), ran to the end with no marker. The run took
+70 minutes. Density rules were not run, as in every sign-off run of the block.
+
+Earlier runs:
+
+- ``flow_r9`` (RTL of commit 9f32fdb): clean, 65 minutes.
+- ``flow_r13``: stopped by the end of a session before it finished.
+- ``flow_r15``, ``flow_r20`` and ``flow_r22``: stopped once their layouts were
+  superseded; on ``flow_r22`` the decks ``extra1``, ``extra2`` and ``extra4`` had
+  finished with no marker.
+
+A later layout needs the run again before its extra rules can be called clean.

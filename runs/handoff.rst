@@ -150,28 +150,29 @@ would therefore miss a wrongly scaled corner on this block, and the capacitance 
 port comparisons are the ones that catch it.
 
 
-On the closing layout
----------------------
+On the released layout
+----------------------
 
-The whole sign-off run ``signoff_r16`` built the views again from its own layout,
-``flow_r23``, and read them back against its own report (run ``handoff_r2``): 97 s
-for the views and 54 s for the read-back, with no figure out of its tolerance.
+The release run ``signoff_r18`` built the views again from its own layout,
+``flow_r26``, and read them back against its own report (run ``handoff_r3``): 118 s
+for the views and 59 s for the read-back, with no figure out of its tolerance. The
+record run ``signoff_r17`` gave the same figures on the same layout.
 
 ::
 
   corner  check      read back    sign-off  difference
-  slow    setup         0.9603      1.0258     -0.0655
-  slow    hold          0.2582      0.2524     +0.0058
-  fast    setup         3.1386      3.1447     -0.0061
-  fast    hold          0.0846      0.0820     +0.0026
+  slow    setup         1.0259      1.0274     -0.0015
+  slow    hold          0.2613      0.2556     +0.0057
+  fast    setup         3.1247      3.1299     -0.0052
+  fast    hold          0.0880      0.0816     +0.0064
 
 The SPEFs carry 2.0%, 2.8% and 4.3% more wire capacitance than sign-off's
-extraction at the slow, typical and fast corners. The slow setup slack reads 66 ps
-under sign-off's, which is the extractor's difference on the worst path and stays
-within the 0.167 ns tolerance. The largest difference between a model's port slack
-and the flat one is 30 ps (``utmi_rx_valid`` setup at the slow corner), against
-113 ps on ``flow_r13``, where ``hc_port_lowspeed[3]`` ran 0.31 pF of wire to a
-sideband that now stands in its region beside the pins.
+extraction at the slow, typical and fast corners. The largest difference between a
+model's port slack and the flat one is 43 ps (``utmi_rx_error`` setup at the slow
+corner), against 113 ps on ``flow_r13``, where ``hc_port_lowspeed[3]`` ran 0.31 pF of
+wire to a sideband that now stands in its region beside the pins. On ``flow_r23``
+(run ``handoff_r2`` in ``signoff_r16``) the slow setup slack read back 66 ps under
+sign-off's, still within the tolerance.
 
 
 Not checked

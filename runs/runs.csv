@@ -60,3 +60,8 @@ signoff_r16,sign-off of flow_r23,1.026,,0.052,0,0,1588902
 handoff_r2,hand-off views of flow_r23,0.960,,0.085,,,
 flow_r24,finish,1.025,0.000,0.088,0,0,1588907
 flow_r25,finish,1.025,0.000,0.088,0,0,1588907
+signoff_r17,sign-off of flow_r25 (record),1.027,,0.049,0,0,1588907
+flow_r26,finish,1.025,0.000,0.088,0,0,1588907
+signoff_r18,release sign-off of flow_r26,1.027,,0.049,0,0,1588907
+drc_extra_r24,extra DRC rules on flow_r24,,,,,0,
+handoff_r3,hand-off views of flow_r26,1.026,,0.088,,,

@@ -47,3 +47,7 @@ flow_r25,synthesis,-1.030,0.050,1.025,1.025,-2.055,-2.055,yes,no
 flow_r25,placement,0.928,0.050,1.025,1.025,-0.097,-0.097,yes,no
 flow_r25,clock_tree,1.052,0.100,1.025,1.025,0.027,0.027,yes,no
 flow_r25,global_route,0.801,0.050,1.025,1.025,-0.224,-0.224,yes,no
+flow_r26,synthesis,-1.030,0.050,1.025,1.025,-2.055,-2.055,yes,no
+flow_r26,placement,0.928,0.050,1.025,1.025,-0.097,-0.097,yes,no
+flow_r26,clock_tree,1.052,0.100,1.025,1.025,0.027,0.027,yes,no
+flow_r26,global_route,0.801,0.050,1.025,1.025,-0.224,-0.224,yes,no
