@@ -27,9 +27,10 @@ step() {
 # layout
 step layout make finish
 
-# the sign-off command; its verdict is its last line
+# the sign-off command; its verdict is the SIGNOFF line of its log, which make follows with its own lines
 step signoff_command make signoff-command
-tail -1 build/signoff_steps/signoff_command.log
+verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' build/signoff_steps/signoff_command.log | tail -1)
+echo "${verdict:-no SIGNOFF line in build/signoff_steps/signoff_command.log}"
 
 # own checks on the final netlist and layout
 step scan_shift make scan-shift SCAN_NETLIST=$netlist
