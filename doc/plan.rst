@@ -5,7 +5,7 @@ Takahe-MTT (level ``takahe_mtt``) is the transaction translator of a four-port U
 hub. It receives the hub's high-speed traffic from the PHY's UTMI+ Level 3 interface,
 holds start-split data, runs the full- and low-speed transactions on four classic
 buses and answers complete-splits from their results. It is one flat, L-shaped hard
-block on IHP SG13G2 with a 120 MHz core clock, about 35,000 logic cells and eight
+block on IHP SG13G2 with a 120 MHz core clock, about 37,000 logic cells and eight
 two-port 512x16 SRAMs.
 
 The block has one translator per downstream port, which the USB 2.0 specification
@@ -1021,11 +1021,18 @@ is the outline before rounding, derived as under Floorplan.
 
 A step costs about 2,700 logic cells rather than 1,200, because each entry adds
 about 125 flops of state and segments to each of the four periodic tables, with
-their compare and select logic. No accepted value reaches the planned 30,000 cells.
-Six comes nearest, at 35,154 logic cells, and the periodic tables then hold 39% of
-the flops (``synth_entries``). Every H is above the 1.24 mm that the SRAM rows need.
-The counts are those of the RTL that ``place_e6`` placed, and they move with the
-RTL.
+their compare and select logic. The periodic tables hold 39% of the flops at six
+entries (``synth_entries``). Every H is above the 1.24 mm that the SRAM rows need.
+
+The planned size of about 30,000 cells came from the first estimate, which took an
+entry at 1,200 cells a step. No accepted value reaches it, and the function is
+neither cut to meet it nor padded. The planned size is therefore what the RTL gives
+at ``PERIODIC_ENTRIES`` = 6, the lowest accepted value: 37,240 logic cells in the
+synthesis of the released RTL (``make synth``, the same count as the synthesis of
+layout ``flow_r26``). That is 2,086 cells more than the 35,154 of ``synth_entries``,
+which ran on an earlier RTL and synthesis script (run record "RTL changes after the
+first synthesis"). The spare cells of the layout are not logic cells and are counted
+apart.
 
 The specification's bar on cells is 60,000.
 
