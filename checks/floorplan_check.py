@@ -2,6 +2,10 @@
 """Holds a placed DEF and the flow's settings to the floorplan and scan targets.
 
     python3 checks/floorplan_check.py --def PLACED.def --config flow/config.mk [--lef FILE ...]
+        [--spares PLAN]
+
+The spare plan is the spares.txt beside the DEF unless --spares names another; it is needed
+when the settings give spare groups.
 
 Exits 0 when every target holds, 1 when one fails, and 2 when an input is
 missing or cannot be read.
@@ -36,6 +40,7 @@ ROWS = {
 }
 CORE_CLOCK, UTMI_CLOCK = "clk_core", "clk_utmi"
 REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate\w*)_\d+$")
+SPARE = "spare_"
 
 
 class InputError(Exception):
@@ -446,9 +451,10 @@ def check_chains(components, masters, nets, pins, report):
         for comp, pin in ends:
             if comp != "PIN" and comp in components and masters[components[comp]["master"]]["pins"].get(pin) == "OUTPUT":
                 drivers[net] = comp
-    flops = [name for name, c in components.items() if "SCD" in masters[c["master"]]["pins"]]
+    flops = [name for name, c in components.items()
+             if "SCD" in masters[c["master"]]["pins"] and not name.startswith(SPARE)]
     plain = [name for name, c in components.items()
-             if re.match(r"sg13g2_dfrbp", c["master"]) or re.match(r"sg13g2_dfrbpq", c["master"])]
+             if re.match(r"sg13g2_dfrbp", c["master"]) and not name.startswith(SPARE)]
     report.require("scan flops", not plain and bool(flops), f"{len(flops)} scan flops, {len(plain)} plain flops")
     domain = {flop: clock_of(flop, components, masters, nets, net_of, drivers, pins) for flop in flops}
     unknown = [f for f, d in domain.items() if d not in (CORE_CLOCK, UTMI_CLOCK)]
@@ -527,11 +533,118 @@ def check_chains(components, masters, nets, pins, report):
     report.require("chain coverage", not missing, f"{len(missing)} scan flops on no chain {missing[:3]}")
 
 
+def read_plan(path):
+    """The groups and cells of a spare plan."""
+    if not Path(path).is_file():
+        raise InputError(f"missing spare plan {path}")
+    groups, cells = {}, {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "group":
+            if len(fields) != 8:
+                raise InputError(f"unparsed plan line: {line}")
+            groups[fields[1]] = {"x": float(fields[2]), "y": float(fields[3]),
+                                 "region": None if fields[4] == "-" else fields[4], "kind": fields[5]}
+        elif fields and fields[0] == "cell":
+            if len(fields) != 7 or fields[3] not in groups:
+                raise InputError(f"unparsed plan line: {line}")
+            cells[fields[1]] = {"master": fields[2], "group": fields[3], "tie": None if fields[6] == "-" else fields[6]}
+    if not cells:
+        raise InputError(f"{path}: no spare cells")
+    return groups, cells
+
+
+def check_spares(components, masters, nets, blockages, regions, plan, settings, report):
+    """Spares are taken out of the chain and clock rules by their prefix; here they are counted by
+    kind against the plan, each with every input on its own tie and every output open."""
+    groups, cells = plan
+    found = {name: c for name, c in components.items() if name.startswith(SPARE)}
+    if not cells:
+        report.require("spares", not found, f"none planned in the settings, {len(found)} instances carry the prefix")
+        return
+
+    base = sorted(settings["SPARE_BASE_CELLS"].split())
+    dense = sorted(base + settings["SPARE_DENSE_CELLS"].split())
+    tie_cell, fanout = settings["SPARE_TIE_CELL"], int(settings["SPARE_TIE_FANOUT"])
+    faults = []
+    for group, entry in groups.items():
+        members = [c for c in cells.values() if c["group"] == group]
+        mix = sorted(c["master"] for c in members if c["tie"])
+        if mix != (dense if entry["kind"] == "dense" else base):
+            faults.append(f"{group} holds {mix}")
+        for tie in {c["tie"] for c in members if c["tie"]}:
+            load = sum(1 for c in members if c["tie"] == tie
+                       for direction in masters[c["master"]]["pins"].values() if direction == "INPUT")
+            if tie not in cells or cells[tie]["master"] != tie_cell or load > fanout:
+                faults.append(f"{tie} is no {tie_cell} or drives {load} inputs, more than {fanout}")
+    report.require("spare plan", not faults, "; ".join(faults[:4]) if faults else
+                   f"{len(groups)} groups of the set mixes, ties of {tie_cell} with at most {fanout} inputs each")
+
+    kinds = sorted({c["master"] for c in cells.values()} | {c["master"] for c in found.values()})
+    counts = {kind: (sum(1 for c in cells.values() if c["master"] == kind),
+                     sum(1 for c in found.values() if c["master"] == kind)) for kind in kinds}
+    unplanned = sorted(set(found) - set(cells))
+    missing = sorted(set(cells) - set(found))
+    wrong = sorted(name for name in set(found) & set(cells) if found[name]["master"] != cells[name]["master"])
+    differ = [f"{kind} {have} of {want}" for kind, (want, have) in counts.items() if want != have]
+    report.require("spare counts", not (differ or unplanned or missing or wrong),
+                   f"{'; '.join(differ)}; unplanned {unplanned[:2]}, missing {missing[:2]}, other kind {wrong[:2]}"
+                   if differ or unplanned or missing or wrong else
+                   ", ".join(f"{want} {kind}" for kind, (want, _) in counts.items()))
+
+    net_of = {(comp, pin): net for net, ends in nets.items() for comp, pin in ends}
+    untied, driving = [], []
+    for name, component in found.items():
+        planned = cells.get(name)
+        for pin, direction in masters[component["master"]]["pins"].items():
+            net = net_of.get((name, pin))
+            if direction == "INPUT":
+                tie = planned["tie"] if planned else None
+                driver = [(c, p) for c, p in nets.get(net, []) if c == tie] if tie else []
+                if net is None or not driver:
+                    untied.append(f"{name}/{pin} on {net or 'no net'}")
+            elif direction == "OUTPUT" and net is not None:
+                others = [(c, p) for c, p in nets[net] if c != name]
+                if planned and not planned["tie"]:
+                    others = [(c, p) for c, p in others if not c.startswith(SPARE)]
+                if others:
+                    driving.append(f"{name}/{pin} drives {others[0][0]}/{others[0][1]}")
+    report.require("spare ties", not untied, f"{len(untied)} spare inputs on no tie of their group {untied[:3]}"
+                   if untied else f"every input of {len(found)} spare instances on its group's tie")
+    report.require("spare outputs", not driving, f"{len(driving)} spare outputs drive logic {driving[:3]}" if driving
+                   else "spare outputs open, ties driving spare inputs only")
+
+    hard = [rect for layer, soft, *rect in blockages if layer == "PLACEMENT" and not soft]
+    misplaced = []
+    for name, component in found.items():
+        box = box_of(component, masters)
+        region = groups[cells[name]["group"]]["region"] if name in cells else None
+        if any(overlaps(box, rect) for rect in hard):
+            misplaced.append(f"{name} in a placement blockage")
+        elif component["region"] != region:
+            misplaced.append(f"{name} in region {component['region']}, planned {region}")
+        elif region is None and any(overlaps(box, area) for area in regions.values()):
+            misplaced.append(f"{name} inside a unit region")
+    report.require("spare places", not misplaced, "; ".join(misplaced[:3]) if misplaced else
+                   "no spare in a halo, the notch or another unit's region")
+
+
+def region_boxes(statements, scale):
+    boxes = {}
+    for statement in statements:
+        found = re.match(r"-\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        if not found:
+            raise InputError(f"unparsed region: {statement[:80]}")
+        boxes[found.group(1)] = tuple(int(v) / scale for v in found.groups()[1:])
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append")
+    parser.add_argument("--spares")
     parser.add_argument("-v", "--verbose", action="store_true")
     args = parser.parse_args()
 
@@ -548,6 +661,10 @@ def main():
         unplaced = [n for n, c in components.items() if c["x"] is None]
         if unplaced:
             raise InputError(f"{len(unplaced)} components are not placed, such as {unplaced[0]}")
+        if "SPARE_BASE_CELLS" in settings:
+            plan = read_plan(args.spares or Path(args.def_file).parent / "spares.txt")
+        else:
+            plan = ({}, {})
 
         report = Report()
         notch = (width / 2, height / 2, width, height)
@@ -561,6 +678,8 @@ def main():
         check_pins(pins, width, height, report)
         check_engines(data["REGIONS"], components, masters, width, report)
         check_chains(components, masters, nets, pins, report)
+        check_spares(components, masters, nets, blockages, region_boxes(data["REGIONS"], data["scale"]),
+                     plan, settings, report)
     except InputError as error:
         print(f"floorplan check: cannot run: {error}", file=sys.stderr)
         return 2

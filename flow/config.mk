@@ -57,6 +57,24 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_post.tcl
+# spare groups for metal-only changes, inserted by the global placement hook: every logic cell
+# within SPARE_REACH um (Manhattan) of a group, of which SPARE_REACH_MARGIN is left to legalisation,
+# which may move a group's centre by SPARE_DRIFT um; groups serving SPARE_DENSE_LOGIC logic cells
+# or more take the dense cells as well
+export SPARE_REACH = 150
+export SPARE_REACH_MARGIN = 10
+export SPARE_DRIFT = 20
+export SPARE_BASE_CELLS = sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21o_1 \
+	sg13g2_mux2_1 sg13g2_dfrbp_1
+export SPARE_DENSE_CELLS = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a22oi_1 sg13g2_buf_4
+export SPARE_DENSE_LOGIC = 700
+export SPARE_TIE_CELL = sg13g2_tielo
+export SPARE_TIE_FANOUT = 8
+export SPARE_ANCHORS = engine0 g_port[0].u_tt_port.u_engine. engine1 g_port[1].u_tt_port.u_engine. \
+	engine2 g_port[2].u_tt_port.u_engine. engine3 g_port[3].u_tt_port.u_engine. \
+	scheduler0 g_port[0].u_tt_port.u_scheduler. scheduler1 g_port[1].u_tt_port.u_scheduler. \
+	scheduler2 g_port[2].u_tt_port.u_scheduler. scheduler3 g_port[3].u_tt_port.u_scheduler. \
+	csplit u_csplit_matcher.
 
 # clock tree: the tree cells of cells.mk, at most 8 sinks a driver as the kit's fanout limit asks
 export CLOCK_PORTS = clk_core clk_utmi

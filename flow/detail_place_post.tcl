@@ -1,3 +1,7 @@
+# the endpoint rule again, now with the spares in and legalised
+source [file join [file dirname [info script]] endpoint_check.tcl]
+check_endpoints $::env(RESULTS_DIR)/spares.txt
+
 # the stock detailed placement step reads the platform's wire values; time the result with the block's own
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement

@@ -1,2 +1,5 @@
-source [file join [file dirname [info script]] scan_stitch.tcl]
-source [file join [file dirname [info script]] endpoint_check.tcl]
+set flow_dir [file dirname [info script]]
+source $flow_dir/scan_stitch.tcl
+source $flow_dir/endpoint_check.tcl
+check_endpoints {}
+source $flow_dir/spares.tcl

@@ -29,6 +29,9 @@ step bench make mutants
 step place make place
 step floorplan_check make floorplan-check
 step floorplan_check_bad make floorplan-check-bad
+step spare_reach make spare-reach
+step spare_reach_bad make spare-reach-bad
+step spares_check_bad make spares-check-bad
 step equivalence make equivalence
 step early make early
 step scan_shift make scan-shift
