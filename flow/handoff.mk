@@ -1,8 +1,11 @@
 # hand-off views of the routed block
 HANDOFF_RESULTS ?= $(FLOW_RESULTS)
-HANDOFF_OUT := $(PROJECT_ROOT)/build/handoff
+HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_filled.gds
+HANDOFF_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/takahe_mtt
+HANDOFF_OUT ?= $(PROJECT_ROOT)/build/handoff
 HANDOFF_WORK := $(HANDOFF_OUT)/work
 HANDOFF_SCRIPTS := $(FLOW_MK_DIR)/handoff
+HANDOFF_RUN := $(abspath $(HANDOFF_SIGNOFF))
 
 HANDOFF_MODES := func shift
 HANDOFF_MODELS := func_slow func_typ func_fast shift_slow shift_fast
@@ -15,7 +18,6 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_OUT)/takahe_mtt, .gds .lef .v _pg.v \
 # the layout's views as the flow and sign-off read them
 export HANDOFF_DEF := $(HANDOFF_RESULTS)/6_final.def
 export HANDOFF_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef
-export HANDOFF_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export HANDOFF_FILL_CELLS := $(shell sed -n 's/^export FILLER_CELLS = //p' $(FLOW_MK_DIR)/config.mk)
 export HANDOFF_CONSTRAINTS := $(SDC)
 export HANDOFF_OUT HANDOFF_WORK
@@ -28,18 +30,22 @@ export HANDOFF_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.l
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)
 
-# the layout the views come from, so that another HANDOFF_RESULTS rebuilds them
+# the layout, GDS and sign-off run that the views come from, so that another one rebuilds them
 .PHONY: handoff-source
-$(HANDOFF_WORK)/results.txt: handoff-source
+HANDOFF_SOURCE_results = $(HANDOFF_RESULTS)
+HANDOFF_SOURCE_gds = $(HANDOFF_GDS)
+HANDOFF_SOURCE_signoff = $(HANDOFF_SIGNOFF)
+$(addprefix $(HANDOFF_WORK)/,results.txt gds.txt signoff.txt): handoff-source
 	@mkdir -p $(@D)
-	@echo '$(abspath $(HANDOFF_RESULTS))' | cmp -s - $@ || echo '$(abspath $(HANDOFF_RESULTS))' > $@
+	@echo '$(abspath $(HANDOFF_SOURCE_$(basename $(@F))))' | cmp -s - $@ \
+		|| echo '$(abspath $(HANDOFF_SOURCE_$(basename $(@F))))' > $@
 
-$(HANDOFF_OUT)/takahe_mtt.gds: $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_WORK)/results.txt
+$(HANDOFF_OUT)/takahe_mtt.gds: $(HANDOFF_GDS) $(HANDOFF_WORK)/gds.txt
 	mkdir -p $(@D)
 	cp $< $@
 
-# abstract, netlists and the nominal extraction, from one reading of the layout
-$(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/nominal.spef $(HANDOFF_OUT)/takahe_mtt.v $(HANDOFF_OUT)/takahe_mtt_pg.v &: \
+# abstract and netlists, from one reading of the layout
+$(HANDOFF_WORK)/abstract.lef $(HANDOFF_OUT)/takahe_mtt.v $(HANDOFF_OUT)/takahe_mtt_pg.v &: \
 		$(HANDOFF_DEF) $(HANDOFF_WORK)/results.txt $(HANDOFF_SCRIPTS)/views.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(PNR_SCRIPT) $(HANDOFF_SCRIPTS)/views.tcl > $(HANDOFF_WORK)/views.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
@@ -48,9 +54,17 @@ $(HANDOFF_OUT)/takahe_mtt.lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_SCRIPTS)/l
 	python3 $(HANDOFF_SCRIPTS)/lef.py $< --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --clocks clk_core clk_utmi \
 		--supply-layer TopMetal1 --obstruct Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 -o $@
 
-$(addprefix $(HANDOFF_OUT)/takahe_mtt_,$(addsuffix .spef,$(HANDOFF_CORNERS))) &: \
-		$(HANDOFF_WORK)/nominal.spef $(HANDOFF_SCRIPTS)/spef.py $(FLOW_MK_DIR)/setup/layer_rc.tcl
-	python3 $(HANDOFF_SCRIPTS)/spef.py $< --layer-rc $(FLOW_MK_DIR)/setup/layer_rc.tcl --out $(HANDOFF_OUT)
+# the parasitics that sign-off timed, from its run of this very layout
+$(HANDOFF_RUN)/report.json:
+	@echo "handoff: no sign-off run in $(HANDOFF_RUN); run the sign-off command with --out there, or set HANDOFF_SIGNOFF"
+	@exit 2
+
+$(addprefix $(HANDOFF_OUT)/takahe_mtt_,$(addsuffix .spef,$(HANDOFF_CORNERS))) &: $(HANDOFF_RUN)/report.json \
+		$(wildcard $(HANDOFF_RUN)/parasitics/*.spef) $(HANDOFF_DEF) $(HANDOFF_WORK)/signoff.txt \
+		$(HANDOFF_WORK)/results.txt $(HANDOFF_SCRIPTS)/spef.py $(HANDOFF_SCRIPTS)/readers.py
+	mkdir -p $(HANDOFF_OUT)
+	python3 $(HANDOFF_SCRIPTS)/spef.py --signoff $(HANDOFF_RUN) --def $(HANDOFF_DEF) --design takahe_mtt \
+		--corners $(HANDOFF_CORNERS) --out $(HANDOFF_OUT)
 
 # each mode's constraints as the block was timed, with all three corners loaded so that the
 # reference registers of the port budgets suit every corner
@@ -76,23 +90,28 @@ $(HANDOFF_OUT)/takahe_mtt_%.lib: $(HANDOFF_WORK)/%.lib $(HANDOFF_OUT)/takahe_mtt
 	python3 $(HANDOFF_SCRIPTS)/liberty.py $< --power $(HANDOFF_WORK)/$*_power.txt --lef $(HANDOFF_OUT)/takahe_mtt.lef \
 		--clocks clk_core clk_utmi --name $* -o $@
 
-# the views read back by their readers: the abstract and models in the layout tool, the netlist,
-# parasitics and constraints of func flat in the timer at the slow and fast corners against sign-off,
-# and the func models in a wrapper against the flat port slacks
+# the views read back by their readers: the abstract and models in the layout tool, the abstract's
+# antenna figures against the layout tool's own on the routed block, the parasitics against sign-off's
+# files, the supply netlist against the layout and the signal netlist, each mode and corner of the
+# models flat in the timer against sign-off, and each model in a wrapper against the flat port slacks
 HANDOFF_READ ?= $(HANDOFF_OUT)
-HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_SLACK)/report.json
 HANDOFF_CHECKS = $(HANDOFF_READ)/readback
 HANDOFF_TIMER = sta -no_splash -exit
 
-# tolerances: the worst slacks keep to the record's 2% of the clk_core period, and so do the model's port
-# slacks, which move by up to a tenth of a nanosecond on a long port net because the model lumps the net's
-# wire into the pin's capacitance; the flow's extractor reads about 3% more wire capacitance than
-# sign-off's and the set-up's corner scales stand up to 1.5% from sign-off's, while a SPEF that carries
-# another corner's scale is at least 8% off
+# tolerances: the worst slacks keep to the record's 2% of the clk_core period, in shift too, and so do
+# the model's port slacks, which move by up to a tenth of a nanosecond on a long port net because the
+# model lumps the net's wire into the pin's capacitance; the abstract's antenna areas are printed to
+# 1e-6 um2 from the same cell figures, and the checker prints its ratios to two decimals
 HANDOFF_PERIOD = 8.333
 HANDOFF_RECORD_PCT = 2
 HANDOFF_PORT_TOLERANCE = 0.167
-HANDOFF_CAPACITANCE_TOLERANCE = 6
+HANDOFF_ANTENNA_AREA = 0.0001
+HANDOFF_ANTENNA_RATIO = 0.01
+
+# the resets, and scan_en in shift, are bounded into the other clock's flops by set_max_delay without
+# clock latency, which a model drops; the model then credits the capture clock's latency (0.35 ns on
+# scan_en at the slow corner), so these ports' slacks are printed and not compared
+HANDOFF_UNCOMPARED = rst_core_n rst_utmi_n shift:scan_en
 
 .PHONY: handoff-readback
 handoff-readback: $(if $(filter $(HANDOFF_OUT),$(HANDOFF_READ)),handoff)
@@ -101,35 +120,45 @@ handoff-readback: $(if $(filter $(HANDOFF_OUT),$(HANDOFF_READ)),handoff)
 	HANDOFF_VIEWS=$(HANDOFF_READ) HANDOFF_CHECK=abstract HANDOFF_MODELS="$(HANDOFF_MODELS)" HANDOFF_NEIGHBOUR=$(SRAM_NAME) \
 		HANDOFF_FIGURES=$(HANDOFF_CHECKS)/abstract.txt $(PNR_SCRIPT) $(HANDOFF_SCRIPTS)/readback.tcl \
 		> $(HANDOFF_CHECKS)/abstract.log 2>&1 || { tail -20 $(HANDOFF_CHECKS)/abstract.log; exit 2; }
+	HANDOFF_VIEWS=$(HANDOFF_READ) HANDOFF_CHECK=antenna \
+		HANDOFF_FIGURES=$(HANDOFF_CHECKS)/antenna.txt $(PNR_SCRIPT) $(HANDOFF_SCRIPTS)/readback.tcl \
+		> $(HANDOFF_CHECKS)/antenna.log 2>&1 || { tail -20 $(HANDOFF_CHECKS)/antenna.log; exit 2; }
 	HANDOFF_VIEWS=$(HANDOFF_READ) HANDOFF_CHECK=models HANDOFF_MODELS="$(HANDOFF_MODELS)" \
 		HANDOFF_FIGURES=$(HANDOFF_CHECKS)/models.txt $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/readback.tcl \
 		> $(HANDOFF_CHECKS)/models.log 2>&1 || { tail -20 $(HANDOFF_CHECKS)/models.log; exit 2; }
-	for corner in slow fast; do \
-		HANDOFF_VIEWS=$(HANDOFF_READ) HANDOFF_CHECK=flat HANDOFF_MODE=func HANDOFF_CORNER=$$corner \
-			HANDOFF_FIGURES=$(HANDOFF_CHECKS)/flat_$$corner.txt $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/readback.tcl \
-			> $(HANDOFF_CHECKS)/flat_$$corner.log 2>&1 || { tail -20 $(HANDOFF_CHECKS)/flat_$$corner.log; exit 2; }; \
-		HANDOFF_VIEWS=$(HANDOFF_READ) HANDOFF_CHECK=model HANDOFF_MODE=func HANDOFF_CORNER=$$corner \
-			HANDOFF_FLAT_FIGURES=$(HANDOFF_CHECKS)/flat_$$corner.txt \
-			HANDOFF_FIGURES=$(HANDOFF_CHECKS)/model_$$corner.txt $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/readback.tcl \
-			> $(HANDOFF_CHECKS)/model_$$corner.log 2>&1 || { tail -20 $(HANDOFF_CHECKS)/model_$$corner.log; exit 2; }; \
+	for model in $(HANDOFF_MODELS); do \
+		mode=$${model%_*}; corner=$${model#*_}; \
+		HANDOFF_VIEWS=$(HANDOFF_READ) HANDOFF_CHECK=flat HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+			HANDOFF_FIGURES=$(HANDOFF_CHECKS)/flat_$$model.txt $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/readback.tcl \
+			> $(HANDOFF_CHECKS)/flat_$$model.log 2>&1 || { tail -20 $(HANDOFF_CHECKS)/flat_$$model.log; exit 2; }; \
+		HANDOFF_VIEWS=$(HANDOFF_READ) HANDOFF_CHECK=model HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+			HANDOFF_FLAT_FIGURES=$(HANDOFF_CHECKS)/flat_$$model.txt \
+			HANDOFF_FIGURES=$(HANDOFF_CHECKS)/model_$$model.txt $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/readback.tcl \
+			> $(HANDOFF_CHECKS)/model_$$model.log 2>&1 || { tail -20 $(HANDOFF_CHECKS)/model_$$model.log; exit 2; }; \
 	done
-	python3 $(HANDOFF_SCRIPTS)/readback.py $(HANDOFF_READ) --signoff $(HANDOFF_SIGNOFF_REPORT) \
-		--period $(HANDOFF_PERIOD) --record-pct $(HANDOFF_RECORD_PCT) --port-ns $(HANDOFF_PORT_TOLERANCE) --capacitance-pct $(HANDOFF_CAPACITANCE_TOLERANCE) \
-		--models $(HANDOFF_MODELS) \
-		--unclocked rst_core_n rst_utmi_n | tee $(HANDOFF_CHECKS)/readback.txt; \
+	python3 $(HANDOFF_SCRIPTS)/readback.py $(HANDOFF_READ) --signoff $(HANDOFF_RUN) --def $(HANDOFF_DEF) \
+		--lefs $(HANDOFF_LEFS) --fill-cells $(HANDOFF_FILL_CELLS) \
+		--period $(HANDOFF_PERIOD) --record-pct $(HANDOFF_RECORD_PCT) --port-ns $(HANDOFF_PORT_TOLERANCE) \
+		--area-um2 $(HANDOFF_ANTENNA_AREA) --ratio $(HANDOFF_ANTENNA_RATIO) --models $(HANDOFF_MODELS) \
+		--unclocked $(HANDOFF_UNCOMPARED) | tee $(HANDOFF_CHECKS)/readback.txt; \
 		status=$${PIPESTATUS[0]}; echo $$status > $(HANDOFF_CHECKS)/status; exit $$status
 
-# the read-back on broken copies of the views, from tests/cases/handoff: each must fail as a check (1)
-HANDOFF_BAD_CASES := spef liberty lef
+# the read-back on broken copies of the views, from tests/cases/handoff: each must fail as a check (1),
+# with a difference that the read-back of the good views does not show
+HANDOFF_BAD_CASES := spef spef_layout liberty lef antenna supply supply_missing shift_sdc
 
 .PHONY: handoff-readback-bad
 handoff-readback-bad: handoff
+	$(MAKE) --no-print-directory handoff-readback HANDOFF_READ=$(HANDOFF_OUT) > $(HANDOFF_OUT)/good.log 2>&1; \
+		status=$$(cat $(HANDOFF_OUT)/readback/status 2>/dev/null); \
+		if [ "$$status" != 0 ] && [ "$$status" != 1 ]; then tail -20 $(HANDOFF_OUT)/good.log; exit 2; fi
 	failed=0; for case in $(HANDOFF_BAD_CASES); do \
 		python3 $(PROJECT_ROOT)/tests/cases/handoff/make_bad.py $$case --good $(HANDOFF_OUT) --out $(HANDOFF_OUT)/bad_$$case \
 			|| exit 2; \
 		$(MAKE) --no-print-directory handoff-readback HANDOFF_READ=$(HANDOFF_OUT)/bad_$$case > $(HANDOFF_OUT)/bad_$$case.log 2>&1; \
 		status=$$(cat $(HANDOFF_OUT)/bad_$$case/readback/status 2>/dev/null); \
-		sed -n '/^FAIL/,$$p' $(HANDOFF_OUT)/bad_$$case/readback/readback.txt 2>/dev/null; \
-		if [ "$$status" = 1 ]; then echo "$$case: the read-back fails on its bad input, as it must"; \
-		else echo "$$case: the read-back gave '$$status' on its bad input"; failed=1; fi; \
+		new=$$(comm -13 <(sort $(HANDOFF_OUT)/readback/misses.txt) <(sort $(HANDOFF_OUT)/bad_$$case/readback/misses.txt 2>/dev/null)); \
+		echo "$$new" | head -3 | sed 's/^/  /'; \
+		if [ "$$status" = 1 ] && [ -n "$$new" ]; then echo "$$case: the read-back fails on its bad input, as it must"; \
+		else echo "$$case: the read-back gave '$$status' on its bad input, with no difference of its own"; failed=1; fi; \
 	done; exit $$failed

@@ -1,21 +1,31 @@
-handoff_r1: hand-off views of the routed block
-==============================================
+handoff: hand-off views of the routed block
+===========================================
 
-``make handoff -j4`` built the fourteen hand-off views of ``takahe_mtt`` from the final
-DEF and GDS of layout ``flow_r13`` (rebuilt from commit 1e6a3b3), given as ``HANDOFF_RESULTS``. From an empty
-``build/handoff`` it took 68 s (133 s of processor time). The views were then read
-back with ``make handoff-readback`` (67 s) against a sign-off run of the same layout
-with only its corners, parasitics and slack checks (``signoff run
-signoff/takahe_mtt.toml -j 4 --only corners,parasitics,slack``, run ``slack_r1``,
-321 s). That run gave +1.0555 ns of setup slack at the slow corner and +0.0637 ns of
-hold slack at the fast corner in mode ``func``.
+``make handoff`` builds the fourteen hand-off views of ``takahe_mtt`` from the final
+DEF of a layout (``HANDOFF_RESULTS``), its GDS (``HANDOFF_GDS``) and the sign-off run
+of that layout (``HANDOFF_SIGNOFF``), and ``make handoff-readback`` reads them back.
+The first run, ``handoff_r1``, took the DEF and GDS of layout ``flow_r13`` (rebuilt
+from commit 1e6a3b3) and the sign-off run ``slack_r1`` (``signoff run
+signoff/takahe_mtt.toml -j 4 --only corners,parasitics,slack``, 321 s). That run gave
++1.0555 ns of setup slack at the slow corner and +0.0637 ns of hold slack at the fast
+corner in mode ``func``.
+
+Run ``handoff_r4`` hands over sign-off's own parasitics and reads back every view. It
+was made in ``build/hH``: the layout is a copy of the shared build cache's routed
+layout in ``build/hH/flow``, on which sign-off gives the same slacks and wire
+capacitance as ``slack_r1`` gave on ``flow_r13``. The sign-off run is
+``build/hH/signoff_slack`` (``signoff run signoff/takahe_mtt.toml --only slack -j 4
+-D flow=build/hH/flow``, 339 s, 39 of 39 items passed). The views are in
+``build/hH/handoff``, built with ``HANDOFF_GDS`` set to ``6_final.gds`` because that
+layout has no filled GDS. The views took 71 s and the read-back 179 s.
 
 
 Views
 -----
 
-The place-and-route tool writes every view but the GDS from the final DEF, with the
-scripts in ``flow/handoff/``. The timing models are written one corner a session.
+The place-and-route tool writes the abstract, the netlists, the constraints and the
+models from the final DEF, with the scripts in ``flow/handoff/``. The timing models are
+written one corner a session.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +34,7 @@ scripts in ``flow/handoff/``. The timing models are written one corner a session
    * - view
      - contents
    * - ``takahe_mtt.gds``
-     - The flow's merged ``6_final.gds``, copied.
+     - ``HANDOFF_GDS`` (by default the filled ``6_filled.gds``), copied.
    * - ``takahe_mtt.lef``
      - Class BLOCK, 2,782.08 x 1,391.04 um, with the L as two OVERLAP rectangles. 138
        signal pins with the layout tool's antenna figures (87 on the west edge and 23 on
@@ -42,19 +52,18 @@ scripts in ``flow/handoff/``. The timing models are written one corner a session
      - The final netlist without supplies or fill cells, and the same with VDD and VSS
        on every cell, fill cells included.
    * - ``takahe_mtt_{slow,typ,fast}.spef``
-     - The flow's extraction at nominal RC, with its capacitance scaled by the
-       technology set-up's spread (1.112 slow, 1 typical, 0.893 fast).
+     - The parasitics that sign-off timed, copied from ``parasitics/`` of the sign-off
+       run: one extraction with the kit's nominal rules, with its capacitance unit
+       scaled to 1.12 pF (slow), 1 pF (typical) and 0.88 pF (fast).
    * - ``takahe_mtt_func.sdc``, ``takahe_mtt_shift.sdc``
      - The constraints of each mode as the timer wrote them with all three corners
        loaded. The reason of each of the eight exceptions (seven in shift) is copied
        from the constraints above it. No procedure, variable or path remains.
 
 The port budgets that count from the mean clock arrival name their reference register
-in the SDC, ``g_port[1].u_tt_port.u_periodic.g_bank[5].key[7]$_DFF_PP0_/CLK`` for
-clk_core and ``u_rx_fifo.g_word[4].word[2]$_DFF_P_/CLK`` for clk_utmi, chosen as the
-registers nearest the mean at all three corners at once. In ``func`` the models carry
-no arcs on ``scan_en`` and ``scan_mode``, and in ``shift`` none on ``scan_mode``,
-because case analysis holds them.
+in the SDC, chosen as the register nearest the mean at all three corners at once. In
+``func`` the models carry no arcs on ``scan_en`` and ``scan_mode``, and in ``shift``
+none on ``scan_mode``, because case analysis holds them.
 
 The kit's fast SRAM view is at -55 C and the cells' at -40 C. In the fast models the
 leakage (3.6 uW of it the SRAMs') and clk_core's minimum period and pulse width rest on
@@ -62,129 +71,250 @@ that view and are marked as estimates. No figure rests on a typical-only view, s
 the kit has all three SRAM corners.
 
 
+Sign-off's parasitics
+---------------------
+
+Up to ``handoff_r3`` the SPEFs were the flow's own extraction, scaled by the technology
+set-up's spread of the kit's rule sets (1.112 slow, 0.893 fast). That extractor reads
+about 3% more wire capacitance than sign-off's, so the views were timed on other
+parasitics than the ones that were signed off. Since ``handoff_r4`` the SPEFs are
+sign-off's own files of each corner, from the run that ``HANDOFF_SIGNOFF`` names. The
+sign-off command writes a typical corner too (``typ_1p20V_25C.spef``, at the nominal
+scale), and times it, so all three views and all five mode and corner pairs have
+sign-off figures to compare with. The flow's extraction is no longer run for the
+hand-off.
+
+Before copying, ``flow/handoff/spef.py`` checks that the run's ``report.json`` names a
+DEF with the same SHA-256 as the hand-off's DEF, that each SPEF is of design
+``takahe_mtt``, and that the nets it annotates are exactly the routed nets of the DEF
+(46,745 of 46,873; the other 128 are the SRAMs' unused port-A outputs, which have no
+wire). A missing run, a missing corner or another layout stops ``make handoff`` with
+the reason.
+
+.. list-table:: Slow and fast corners of ``func``, same layout
+   :header-rows: 1
+
+   * - figure
+     - ``handoff_r1`` (flow's extraction)
+     - ``handoff_r4`` (sign-off's)
+   * - wire capacitance slow / typ / fast
+     - 523.5 / 470.8 / 420.4 pF (+2.2 / +3.0 / +4.5%)
+     - 512.0 / 457.2 / 402.3 pF, the files sign-off timed
+   * - slow setup, read back against sign-off
+     - -0.2 ps
+     - 0.0 ps
+   * - slow hold
+     - +14.4 ps
+     - 0.0 ps
+   * - fast setup
+     - -1.0 ps
+     - -1.5 ps
+   * - fast hold
+     - +0.8 ps
+     - 0.0 ps
+
+
 Read-back
 ---------
 
-The abstract and all five models were read by the place-and-route tool, and the
-models again by the timer. The block was placed at (100, 100) in a scratch floorplan
-with an SRAM in its notch, and the placement check passed. With the SRAM moved inside
-the L, the same check stopped with DPL-0033 (tried once, in a scratch copy of the
-script).
+The read-back takes the views as their readers take them and holds them against
+sign-off's run and against the layout. The worst-slack and port tolerance is the
+record's 2% of the 8.333 ns clk_core period, 0.167 ns, in both modes.
 
-The netlist, SPEF and SDC of ``func`` were timed flat in the timer at the slow and
-fast corners. The record's tolerance is 2% of the 8.333 ns period, 0.167 ns.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - read back
+   * - abstract and models
+     - The abstract and all five models in the place-and-route tool, the models again
+       in the timer. The block placed at (100, 100) in a scratch floorplan with an SRAM
+       in its notch, where the placement check must pass.
+   * - antenna figures
+     - Each pin's ANTENNAGATEAREA and ANTENNADIFFAREA against the gate and diffusion
+       area of the cells on the port's net in the routed DEF, within
+       0.0001 um\ :sup:`2`. ANTENNAMAXAREACAR, ANTENNAMAXSIDEAREACAR and ANTENNAMAXCUTCAR against
+       the largest cumulative ratios of the layout tool's ``check_antennas -verbose``
+       on that net, within 0.01, the report's resolution.
+   * - SPEFs
+     - Identical to sign-off's file of the corner, of design ``takahe_mtt``, with no
+       annotated net outside the netlist.
+   * - supply netlist
+     - Every supply pin that the cell and SRAM LEFs give (``VDD``, ``VSS``; ``VDD!``,
+       ``VDDARRAY!``, ``VSS!`` on the SRAMs) on VDD or VSS, no signal pin on either,
+       the same instances and masters as the DEF's components, and the signal
+       netlist's instances, masters and signal connections once the fill cells are
+       set aside.
+   * - SDC clocks
+     - Name, period, waveform and source of each clock against the constraints as
+       sign-off read them, in each mode at each corner.
+   * - flat timing
+     - Netlist, SPEF and plain SDC in the timer at func slow, typ and fast and shift
+       slow and fast: worst setup and hold against sign-off's, and no loaded driver
+       without parasitics.
+   * - models
+     - Each model in a wrapper, with the mode's SDC moved by the reference registers'
+       flat arrivals, against the flat slack of every port.
+
+Figures of ``handoff_r4``:
 
 ::
 
-  corner  check      read back    sign-off  difference
-  slow    setup         1.0553      1.0555     -0.0002
-  slow    hold          0.2383      0.2239     +0.0144
-  fast    setup         3.0515      3.0525     -0.0010
-  fast    hold          0.0645      0.0637     +0.0008
+  antenna figures: 59 gate areas, 92 diffusion areas and 177 largest ratios compared
+  parasitics:  slow 1.12 PF 512.0 pF, typ 1 PF 457.2 pF, fast 0.88 PF 402.3 pF, each identical
+  supply netlist: 150325 instances (103741 fill cells) against the layout's components,
+                  46584 against the signal netlist, 300658 supply pins on VDD or VSS
+  clocks of the plain SDCs against 6 sets of constraints as sign-off read them
 
-The 128 drivers without parasitics are the SRAMs' unused port-A outputs, which drive
-no net. The flow's extractor reads 3.0% more wire capacitance than sign-off's on this
-layout, and the set-up's corner scales differ from sign-off's 1.12 and 0.88. The
-read-back holds each SPEF within 6% of sign-off's wire capacitance:
+  mode   corner  check      read back    sign-off  difference
+  func   slow    setup         1.0555      1.0555     -0.0000
+  func   slow    hold          0.2239      0.2239     -0.0000
+  func   typ     setup         2.7892      2.7881     +0.0011
+  func   typ     hold          0.1248      0.1248     -0.0000
+  func   fast    setup         3.0510      3.0525     -0.0015
+  func   fast    hold          0.0637      0.0637     +0.0000
+  shift  slow    setup         1.5335      1.5335     +0.0000
+  shift  slow    hold          0.2239      0.2239     -0.0000
+  shift  fast    setup         5.6120      5.6120     +0.0000
+  shift  fast    hold          0.0637      0.0637     +0.0000
 
-::
+The checker counts each pin's own shape (0.8 um\ :sup:`2` of Metal2 or Metal3) with
+the block's wire, while the abstract leaves that shape to the chip, which counts it
+with its own wire. Where the pin's layer is already joined to the gate when the
+ratio peaks, the checker's area and side-area ratios therefore stand above the
+abstract's by the shape's area (or side area) over the gate area. The read-back allows
+exactly that share, and nothing below the checker's figure. The largest such
+difference is on ``hc_port_suspended[2]`` (175.70 abstract, 183.03 checker, 7.33 of
+it the pin shape). The cut ratios agree within 0.005.
 
-  corner     read back    sign-off  difference
-  slow        523.5 pF    512.0 pF       +2.2%
-  typ         470.8 pF    457.2 pF       +3.0%
-  fast        420.4 pF    402.3 pF       +4.5%
+Each model's 268 port slacks were compared with the flat ones. The model lumps each
+port net's wire into the pin's capacitance, so the chip's driver sees the whole net at
+once and the difference grows with the length of the port net.
 
-Each ``func`` model was instantiated in a wrapper and timed with the mode's SDC, in
-which every budget against a reference register was moved by that register's flat
-arrival (late for setup, early for hold), since the model has no inner pins. Its 268
-port slacks at each corner were compared with the flat ones, within the same 0.167 ns,
-because the chip times the block through these arcs and is held to the record's bound
-as the block is. The model cannot be exact at the ports. It lumps each port net's wire
-into the pin's capacitance, so the chip's driver sees the whole net at once and the
-error grows with the length of the port net. 243 of the 268 slacks at the slow corner,
-and 244 at the fast corner, agree within 10 ps. The largest differences:
+.. list-table:: Port slacks of each model against the flat block (ns)
+   :header-rows: 1
 
-=======================  ======  ===========  =========  ==========  ==========
-port                     check   port net     flat       model       difference
-=======================  ======  ===========  =========  ==========  ==========
-``hc_port_lowspeed[3]``  setup   0.308 pF     +2.5843    +2.4710     -0.1133
-``hc_port_lowspeed[3]``  hold    0.308 pF     +1.0359    +1.1412     +0.1053
-``hc_port_lowspeed[2]``  setup   0.202 pF     +2.9784    +2.9173     -0.0611
-``utmi_rx_error``        setup   0.143 pF     +7.7141    +7.6586     -0.0555
-=======================  ======  ===========  =========  ==========  ==========
+   * - model
+     - within 10 ps
+     - largest difference
+     - port
+     - flat
+     - model
+   * - func slow
+     - 243 of 268
+     - -0.1147
+     - ``hc_port_lowspeed[3]`` setup
+     - +2.5732
+     - +2.4585
+   * - func typ
+     - 244 of 268
+     - -0.0931
+     - ``hc_port_lowspeed[3]`` setup
+     - +3.2497
+     - +3.1566
+   * - func fast
+     - 244 of 268
+     - -0.0669
+     - ``hc_port_lowspeed[3]`` setup
+     - +3.6222
+     - +3.5553
+   * - shift slow
+     - 242 of 268
+     - +0.3492
+     - ``scan_en`` setup
+     - +15.7658
+     - +16.1150
+   * - shift fast
+     - 243 of 268
+     - +0.0781
+     - ``scan_en`` setup
+     - +20.7574
+     - +20.8355
 
-(slow corner, ns). On these ports the model reads setup pessimistic and hold
-optimistic by about the same amount. At the fast corner the largest difference is
-0.068 ns, on the same port. The wrapper applies the block's 5% derates, as the chip
-will. Without them the output slacks moved by up to 0.153 ns away from the
-flat ones and the input slacks by at most 0.035 ns, about what the derate makes of the
-chip's driver. The clock-to-output arcs therefore carry no derate, and the setup and
-hold values already include the block's own.
+The shift slow model fails the read-back on ``scan_en``: its setup slack is 0.349 ns
+above the flat one, over the 0.167 ns tolerance. The flat worst path runs from
+``scan_en``, with its budget against clk_utmi, to a clk_core flop, and is bound by the
+crossing's ``set_max_delay -ignore_clock_latency`` of one test clock period. The layout
+tool's models leave out exceptions with ``-to``, so the model times it as an ordinary
+clk_utmi to clk_core path and credits the capture clock's latency. The model is
+therefore optimistic on this arc by that latency (0.35 ns slow, 0.08 ns fast). This is
+an open miss of ``handoff_r4``, and ``make handoff-readback`` fails on it.
 
-The resets are not compared. Their bound is one clk_core period from the pin with
-the clock latency ignored, and the model's recovery checks include the latency, so
-the model reads 1.07 ns more slack at the slow corner (``rst_core_n`` +5.9435 flat,
-+7.0109 model) and 0.53 ns more at the fast corner.
+The resets are not compared. Their bound is one clk_core period from the pin with the
+clock latency ignored, and the models' recovery checks include the latency, so the
+models read 0.53 to 1.57 ns more slack (``rst_core_n`` at shift slow: +1.5335 flat,
++3.1012 model).
 
 
 Bad inputs
 ----------
 
-``make handoff-readback-bad`` runs the read-back on three copies of the views made by
-``tests/cases/handoff/make_bad.py``, each with one view broken. Each failed as a check:
+``make handoff-readback-bad`` reads back the good views first, then eight copies made
+by ``tests/cases/handoff/make_bad.py``, each with one view broken. A case passes when
+the read-back fails as a check (exit 1) with a difference that the good views do not
+show. Every case did so, in 29 minutes with the read-back of the good views
+(``build/hH/handoff``, ``bad_*``):
 
-::
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
 
-  spef: takahe_mtt_slow.spef with capacitance unit '*C_UNIT 0.893 PF'
-    slow: 420.4 pF of wire capacitance against sign-off's 512.0 pF
-    slow: ds_lowspeed[0] hold 0.9542 ns in the model, 0.7753 ns flat   (and 41 more port slacks)
-  liberty: takahe_mtt_func_slow.lib with no setup arc on hc_hub_addr[0]
-    slow: hc_hub_addr[0] has setup slack 3.4838 ns flat and none in the model
-  lef: takahe_mtt.lef with overlap shapes over the whole box
-    the overlap shapes cover 3869985 um2, not the L's 2902488 um2
-    the placement check fails with the neighbour in the notch: 1 DPL-0033
-
-The slow SPEF with the fast corner's scale moved the worst slacks by only +6 ps
-(setup) and -41 ps (hold), inside their tolerance. The worst-slack comparison alone
-would therefore miss a wrongly scaled corner on this block, and the capacitance and
-port comparisons are the ones that catch it.
+   * - case
+     - broken view
+     - first differences of its own
+   * - ``spef``
+     - ``takahe_mtt_slow.spef`` is sign-off's fast file
+     - the SPEF differs from sign-off's slow file, shift slow setup slack 1.8820 ns
+       against sign-off's 1.5335 ns, and 104 port slacks of the slow models off the
+       flat ones by up to 0.288 ns
+   * - ``spef_layout``
+     - ``takahe_mtt_slow.spef`` without the net of ``hc_hub_addr[0]``
+     - one loaded driver without parasitics at func slow and shift slow, and the
+       SPEF differs from sign-off's slow file
+   * - ``liberty``
+     - ``takahe_mtt_func_slow.lib`` without the setup arc of ``hc_hub_addr[0]``
+     - ``hc_hub_addr[0]`` has setup slack 3.4834 ns flat and none in the model
+   * - ``lef``
+     - ``takahe_mtt.lef`` with overlap shapes over the whole box
+     - an overlap shape in the notch, the placement check fails with DPL-0033
+   * - ``antenna``
+     - ``takahe_mtt.lef`` with twice the gate area on ``hc_hub_addr[0]``
+     - ANTENNAGATEAREA 0.218400 um\ :sup:`2` in the abstract, 0.109200 in the layout
+   * - ``supply``
+     - ``takahe_mtt_pg.v`` with VSS of ``fanout10305`` unconnected
+     - supply pin VSS of ``fanout10305`` on nothing
+   * - ``supply_missing``
+     - ``takahe_mtt_pg.v`` without the SRAM ``g_port[0].u_tt_port.u_res_ram.u_macro``
+     - the SRAM only in the layout and in the signal netlist
+   * - ``shift_sdc``
+     - ``takahe_mtt_shift.sdc`` with clk_core at 8.333 ns
+     - clk_core at 8.333 ns against 40 ns as sign-off read it, and shift setup
+       slack -15.5516 ns (slow) against sign-off's +1.5335 ns
 
 
 On the released layout
 ----------------------
 
 The release run ``signoff_r18`` built the views again from its own layout,
-``flow_r26``, and read them back against its own report (run ``handoff_r3``): 118 s
-for the views and 59 s for the read-back, with no figure out of its tolerance. The
-record run ``signoff_r17`` gave the same figures on the same layout.
-
-::
-
-  corner  check      read back    sign-off  difference
-  slow    setup         1.0259      1.0274     -0.0015
-  slow    hold          0.2613      0.2556     +0.0057
-  fast    setup         3.1247      3.1299     -0.0052
-  fast    hold          0.0880      0.0816     +0.0064
-
-The SPEFs carry 2.0%, 2.8% and 4.3% more wire capacitance than sign-off's
-extraction at the slow, typical and fast corners. The largest difference between a
-model's port slack and the flat one is 43 ps (``utmi_rx_error`` setup at the slow
-corner), against 113 ps on ``flow_r13``, where ``hc_port_lowspeed[3]`` ran 0.31 pF of
-wire to a sideband that now stands in its region beside the pins. On ``flow_r23``
-(run ``handoff_r2`` in ``signoff_r16``) the slow setup slack read back 66 ps under
-sign-off's, still within the tolerance.
+``flow_r26``, and read them back against its own report (run ``handoff_r3``), still
+with the flow's scaled extraction: 118 s for the views and 59 s for the read-back, with
+no figure out of its tolerance. The worst slacks read back within 6 ps of sign-off's,
+and the largest difference between a model's port slack and the flat one was 43 ps
+(``utmi_data_in`` and ``utmi_rx_error`` stand beside their pins there, where
+``hc_port_lowspeed[3]`` ran 0.31 pF of wire on ``flow_r13``). The read-back of
+``handoff_r4`` has not been run on ``flow_r26`` or on a filled layout.
 
 
 Not checked
 -----------
 
-- The shift SDC and models, and the typical models and SPEF, were loaded but not
-  timed back. The typical SPEF is held only by its capacitance.
-- The supply netlist was not read back, and the GDS was copied, not compared with the
-  database.
-- The abstract's antenna figures are the layout tool's and were not checked against
-  the layout.
-- The layout tool warns that its models leave out exceptions with ``-to``. In these
-  constraints those are the crossing bounds and hold exceptions between the clocks.
-  The ``func`` port comparison shows no effect of them; ``shift``, where ``scan_en``
-  reaches both clocks' registers, was not compared.
+- The GDS is copied, not compared with the database.
+- The abstract's partial metal, side and cut areas (ANTENNAPARTIAL*) are not compared:
+  the layout tool's report gives ratios per gate, not areas per pin.
+- The clocks are the only part of the plain SDCs compared with sign-off's reading of
+  the constraints. The port budgets and exceptions are held only through the worst
+  slacks and the models' port slacks.
+- The shift model's ``scan_en`` arc is optimistic by the capture latency, as above.
+- ``handoff_r4`` ran on a layout without metal fill, with ``6_final.gds`` as the GDS,
+  and against a sign-off run of the timing checks only.

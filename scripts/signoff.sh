@@ -42,8 +42,8 @@ step stage_margins make margin-check RUN=$run_name
 step hold_report make hold-report
 
 # hand-off views of the same layout, read back against this run's timing
-step handoff make handoff
-step handoff_readback make handoff-readback HANDOFF_SIGNOFF_REPORT=build/signoff/takahe_mtt/report.json
+step handoff make handoff HANDOFF_SIGNOFF=build/signoff/takahe_mtt
+step handoff_readback make handoff-readback HANDOFF_SIGNOFF=build/signoff/takahe_mtt
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -101,6 +101,79 @@ if {$check eq "abstract"} {
     figure check_placement $failed [regsub -all {\s+} [string trim $message] " "]
 }
 
+# antenna figures of each port's net in the routed block: gate and diffusion area from the cells, and
+# the largest cumulative ratios of the checker's own report over the net's gates and layers
+if {$check eq "antenna"} {
+    foreach lef $::env(HANDOFF_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(HANDOFF_DEF)
+    set report $::env(HANDOFF_FIGURES).rpt
+    set tech [ord::get_db_tech]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+
+        # the abstract leaves the pin's own shape to the chip, which counts it with its own wire, while
+        # the checker counts it with the block's: its area and side area, for the comparison
+        set pin_area 0
+        set pin_side 0
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                set width [ord::dbu_to_microns [$box getDX]]
+                set height [ord::dbu_to_microns [$box getDY]]
+                lassign [[$box getTechLayer] getThickness] known thickness
+                if {!$known} {
+                    error "readback: no thickness of layer [[$box getTechLayer] getName]"
+                }
+                set thickness [ord::dbu_to_microns $thickness]
+                set pin_area [expr {$pin_area + $width * $height}]
+                set pin_side [expr {$pin_side + 2 * ($width + $height) * $thickness}]
+            }
+        }
+
+        set gate 0
+        set diff 0
+        foreach iterm [$net getITerms] {
+            set mterm [$iterm getMTerm]
+            foreach entry [$mterm getDiffArea] {
+                set diff [expr {$diff + [lindex $entry 0]}]
+            }
+            if {[$mterm hasDefaultAntennaModel]} {
+                foreach entry [[$mterm getDefaultAntennaModel] getGateArea] {
+                    set gate [expr {$gate + [lindex $entry 0]}]
+                }
+            }
+        }
+
+        file delete $report
+        check_antennas -verbose -net [$net getName] -report_file $report
+        set ratios {area - side - cut -}
+        set layer ""
+        set value ""
+        foreach line [split [read_text $report] \n] {
+            if {[regexp {^\s*Layer: (\S+)} $line -> layer] || [regexp {^\s*Cumulative area ratio:\s*(\S+)} $line -> value]} {
+                continue
+            }
+            if {![regexp {\((Cumulative area|Cumulative side area)\)} $line -> kind]} {
+                continue
+            }
+            if {$kind eq "Cumulative side area"} {
+                set key side
+            } elseif {[[$tech findLayer $layer] getType] eq "CUT"} {
+                set key cut
+            } else {
+                set key area
+            }
+            if {[dict get $ratios $key] eq "-" || $value > [dict get $ratios $key]} {
+                dict set ratios $key $value
+            }
+        }
+        figure antenna [$bterm getName] [$bterm getIoType] gate [format %.6f $gate] diff [format %.6f $diff] \
+            pin_area [format %.6f $pin_area] pin_side [format %.6f $pin_side] {*}$ratios
+    }
+}
+
 # the block flat: netlist, parasitics and constraints of one corner
 if {$check eq "flat"} {
     set corner $::env(HANDOFF_CORNER)
@@ -125,11 +198,16 @@ if {$check eq "flat"} {
         if {[regexp {^Found \d+ (\w+)} $line -> section] || $section ne "unannotated" || ![string match " *" $line]} {
             continue
         }
-        set pin [get_pins -quiet [string trim $line]]
-        if {$pin eq ""} {
-            error "readback: no pin [string trim $line]"
+        # an input port drives its net too, which carries the port's name
+        set name [string trim $line]
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set net [get_nets -quiet $name]
+        } else {
+            error "readback: no pin or port $name"
         }
-        set net [get_nets -quiet -of_objects $pin]
         if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
             incr loaded
         }

@@ -15,9 +15,3 @@ if {[llength $::env(HANDOFF_FILL_CELLS)] == 0} {
 }
 write_verilog -remove_cells $::env(HANDOFF_FILL_CELLS) $out/takahe_mtt.v
 write_verilog -include_pwr_gnd $out/takahe_mtt_pg.v
-
-# extraction at nominal RC, with the cut resistances of the technology LEF as read above; the
-# corners scale its capacitance afterwards
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
-write_spef $work/nominal.spef

@@ -21,12 +21,22 @@ def group_end(text, start):
     raise ValueError("unbalanced braces")
 
 
-# the slow corner's parasitics with the fast corner's capacitance scale
+# the slow view with the fast corner's parasitics, as sign-off extracted them
 def spef(good, bad):
-    fast = re.search(r"^\*C_UNIT .*$", (good / "takahe_mtt_fast.spef").read_text(), re.M)[0]
+    (bad / "takahe_mtt_slow.spef").symlink_to((good / "takahe_mtt_fast.spef").resolve())
+    return "takahe_mtt_slow.spef", "the fast corner's parasitics"
+
+
+# the slow parasitics of a layout without one of the routed nets
+def spef_layout(good, bad, net="hc_hub_addr[0]"):
     text = (good / "takahe_mtt_slow.spef").read_text()
-    (bad / "takahe_mtt_slow.spef").write_text(re.sub(r"^\*C_UNIT .*$", fast, text, count=1, flags=re.M))
-    return "takahe_mtt_slow.spef", f"capacitance unit {fast!r}"
+    index = re.search(rf"^\*(\d+) {re.escape(net)}$", text, re.M)
+    if not index:
+        raise ValueError(f"{net} is not in the name map")
+    start = re.search(rf"^\*D_NET \*{index[1]} ", text, re.M).start()
+    stop = text.index("*END\n", start) + len("*END\n")
+    (bad / "takahe_mtt_slow.spef").write_text(text[:start] + text[stop:].lstrip("\n"))
+    return "takahe_mtt_slow.spef", f"no parasitics of {net}"
 
 
 # the func model at the slow corner without the setup arc of one input
@@ -53,7 +63,45 @@ def lef(good, bad):
     return "takahe_mtt.lef", "overlap shapes over the whole box"
 
 
-CASES = {"spef": spef, "liberty": liberty, "lef": lef}
+# one cell of the supply netlist with its VSS pin unconnected
+def supply(good, bad, cell="fanout"):
+    text = (good / "takahe_mtt_pg.v").read_text()
+    found = re.search(rf"^ sg13g2_\w+ ({cell}\d+) \(.*?\.VSS\(VSS\)\);$", text, re.M | re.S)
+    start, end = found.span()
+    (bad / "takahe_mtt_pg.v").write_text(text[:start] + found[0].replace(",\n    .VSS(VSS));", ");") + text[end:])
+    return "takahe_mtt_pg.v", f"VSS of {found[1]} unconnected"
+
+
+# the supply netlist without one of the SRAMs
+def supply_missing(good, bad):
+    text = (good / "takahe_mtt_pg.v").read_text()
+    found = re.search(r"^ RM_IHPSG13_\w+ (\S+) .*?;\n", text, re.M | re.S)
+    (bad / "takahe_mtt_pg.v").write_text(text[:found.start()] + text[found.end():])
+    return "takahe_mtt_pg.v", f"no instance {found[1]}"
+
+
+# the abstract with twice the gate area on one input
+def antenna(good, bad, port="hc_hub_addr[0]"):
+    text = (good / "takahe_mtt.lef").read_text()
+    pin = text.index(f"  PIN {port}\n")
+    found = re.compile(r"ANTENNAGATEAREA (\S+)").search(text, pin)
+    area = float(found[1])
+    (bad / "takahe_mtt.lef").write_text(text[:found.start(1)] + f"{2 * area:.6f}" + text[found.end(1):])
+    return "takahe_mtt.lef", f"gate area {2 * area:.6f} um2 on {port}"
+
+
+# the shift constraints with clk_core at the func period
+def shift_sdc(good, bad):
+    text = (good / "takahe_mtt_shift.sdc").read_text()
+    changed = re.sub(r"^(create_clock -name clk_core -period )\S+", r"\g<1>8.3330", text, count=1, flags=re.M)
+    if changed == text:
+        raise ValueError("no clk_core in the shift constraints")
+    (bad / "takahe_mtt_shift.sdc").write_text(changed)
+    return "takahe_mtt_shift.sdc", "clk_core at 8.333 ns"
+
+
+CASES = {"spef": spef, "spef_layout": spef_layout, "liberty": liberty, "lef": lef, "antenna": antenna,
+         "supply": supply, "supply_missing": supply_missing, "shift_sdc": shift_sdc}
 
 
 def main():
