@@ -14,6 +14,7 @@ include flow/records.mk
 include flow/docs.mk
 include checks/checks.mk
 include flow/spares.mk
+include flow/fill_bound.mk
 
 # rtl lint, with the kit's models as libraries and their own warnings waived
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
