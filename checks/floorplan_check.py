@@ -24,6 +24,8 @@ UTILIZATION = 0.52
 UTILIZATION_BAND = 0.04
 MACRO_MARGIN = 10.0
 ROW_HEIGHT = 3.78
+# cells' wells and implants reach 0.24 um past their outline, so rows end a site short of the notch
+NOTCH_ROW_GAP = 0.48
 ABUTMENT = 5.0
 CHANNEL = 160.0
 VDD_BAND = 47.045
@@ -241,9 +243,9 @@ def check_notch(data, components, masters, pins, blockages, special, notch, repo
     rows = []
     for x, y, count, _, step, _ in data["rows"]:
         x, y = int(x) / scale, int(y) / scale
-        if overlaps((x, y, x + int(count) * int(step) / scale, y + 1.0), notch):
+        if overlaps((x, y, x + int(count) * int(step) / scale + NOTCH_ROW_GAP, y + 1.0), notch):
             rows.append((x, y))
-    report.require("notch rows", not rows, f"{len(rows)} rows reach into the notch")
+    report.require("notch rows", not rows, f"{len(rows)} rows end less than {NOTCH_ROW_GAP} um short of the notch")
     edge = []
     for x, y, count, _, step, _ in data["rows"]:
         x, y = int(x) / scale, int(y) / scale

@@ -12,8 +12,9 @@ set notch_y [expr {$height / 2}]
 set notch [list $notch_x $notch_y $width $height]
 set notch_dbu [lmap value $notch {ord::microns_to_dbu $value}]
 
-# rows that reach the notch stop at its west edge; that includes the top row of the south half, whose
-# upper rail lies on the notch's south edge, where the grid puts no via east of the corner
+# rows that reach the notch stop one site short of its west edge, since the cells' wells and implants
+# reach 0.24 um past their outline; that includes the top row of the south half, whose upper rail lies
+# on the notch's south edge, where the grid puts no via east of the corner
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] < [lindex $notch_dbu 1] || [$box xMax] <= [lindex $notch_dbu 0]} {
@@ -24,7 +25,7 @@ foreach row [$block getRows] {
     set orient [$row getOrient]
     set x [$box xMin]
     set y [$box yMin]
-    set sites [expr {([lindex $notch_dbu 0] - $x) / [$site getWidth]}]
+    set sites [expr {([lindex $notch_dbu 0] - $x) / [$site getWidth] - 1}]
     odb::dbRow_destroy $row
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
 }
