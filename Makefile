@@ -9,6 +9,7 @@ all: lint bench
 
 
 include flow/flow.mk
+include flow/fill.mk
 include flow/handoff.mk
 include flow/records.mk
 include flow/docs.mk

@@ -117,12 +117,29 @@ export FILLER_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export FILL_CELLS = $(FILLER_CELLS)
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/fill_pre.tcl
 
-# finish: the fill stage is the ECO, since no metal fill is drawn here; the routed block is
-# extracted and repaired where it misses, then timed at both corners from the final extraction
-export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
+# finish: the routed block is extracted and repaired where it misses (the ECO), filled on Metal1 to
+# Metal5 by the flow's density fill with the project's own rules, and timed at both corners from the
+# final extraction; the ECO runs before the fill so that its reroutes see no fill shapes
+export PRE_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_ROUNDS = 3
 # the flow's extraction read 37 ps more setup slack and 8 ps more hold slack than sign-off's on run
 # route_r5, so the ECO keeps this much in hand
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.02
+export USE_FILL = 1
+# the platform's settings, read after this file, name their own rules file, which also fills the top
+# metals up to the outline; in the project's rules Metal2 and Metal3 keep only the kit's minimum space
+# (0.42 um) to wires and to each other, which their 800 um windows west of the notch need to reach 25%
+override FILL_CONFIG = $(FLOW_DIR)/fill/metal_fill.json
+export FILL_CONFIG
+# the fill is then cleared from the notch, from each SRAM and its keep-out and from a band along the
+# L's outline, notch edges included; the GDS fill of the front end and TopMetal1 keeps to the same
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/fill/fill_trim.tcl
+# the band is wider than the kit's largest filler space (4.9 um, TopMetal1 filler to TRANS), so no
+# fill of the block comes within a filler space of what the chip draws outside the outline
+export FILL_EDGE_DISTANCE = 5.0
+export FILL_MACRO_KEEPOUT = 3.0
+# the SRAMs draw up to Metal4 and are routed over on Metal5, which is filled over them too; without it,
+# the windows over the east row below the notch held 8 to 19% of Metal5 against the kit's 25%
+export FILL_MACRO_OPEN_LAYERS = Metal5
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_post.tcl

@@ -80,6 +80,7 @@ route: $(FLOW_RESULTS)/1_2_yosys.v
 
 finish: $(FLOW_RESULTS)/1_2_yosys.v
 	$(ORFS) finish
+	$(MAKE) --no-print-directory -C $(PROJECT_ROOT) filled-gds
 
 # the ECO again on the routed block, with what the last sign-off run of slack and electrical failed
 SIGNOFF_SLACK ?= $(PROJECT_ROOT)/build/signoff/slack

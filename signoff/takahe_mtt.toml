@@ -7,7 +7,7 @@ flow = "build/flow"
 [files]
 synth = "$flow/results/1_2_yosys.v"
 def = "$flow/results/6_final.def"
-gds = "$flow/results/6_final.gds"
+gds = "$flow/results/6_filled.gds"
 
 # one constraints file; TIMING_MODE picks the clocks, case analysis and port budgets
 [[mode]]
