@@ -72,6 +72,15 @@ signoff-command:
 
 .PHONY: signoff-command
 
+# the density rules on the filled GDS, with the main rules and LVS; their configuration has rows of its
+# own in signoff/pending, and a run of only these groups ends as SIGNOFF PARTIAL
+SIGNOFF_DENSITY_CORES ?= 4
+signoff-density:
+	signoff run signoff/takahe_mtt_density.toml -j $(SIGNOFF_DENSITY_CORES) --only lock,drc,lvs \
+	  --out $(SIGNOFF_OUT)/takahe_mtt_density
+
+.PHONY: signoff-density
+
 # IHP's extra DRC rules, which the whole run leaves out at this size, on the layout in FLOW (the
 # flow's own by default); the configuration is copied with only extra_rules turned on
 DRC_EXTRA_FLOW ?= build/flow
