@@ -48,7 +48,10 @@ def boundary(layout, top, die, macro):
 
 
 def windows(layout, top, die, macro):
-    top.shapes(layout.layer(67, 22)).clear()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) == (67, 22):
+            layout.clear_layer(index)
     return "Metal5 "
 
 
