@@ -11,6 +11,8 @@ shown by a case, and its fix is part of the specification. The cases of the seco
 review were run on the bench against the RTL of commit 1af88d6, where every one but
 DR-14 failed. The last column says whether the test or run named for each finding
 has been run on the RTL that the specification describes.
+The layout of release 1.0 was reviewed once more, for release 1.1 (R1.1-1 to
+R1.1-5, at the end).
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +249,78 @@ has been run on the RTL that the specification describes.
        an earlier segment has aged unserved while a later one remains answers ERR,
        not DATA0 or DATA1 with the remaining data (the segment_aged part of ``test=periodic_in``, which
        fails on the RTL before this change).
+
+
+Release 1.1
+-----------
+
+The layout of release 1.0 was reviewed as a chip's integration would take it, for
+fill, density, spare cells and the hand-off parasitics. Each case below was shown on
+the layout or the flow of release 1.0 (layout ``flow_r26``), and its fix is part of
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 26 26 20 14
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - R1.1-1
+     - minor
+     - The kit's global TopMetal2 density rule (TM2.c, at least 25%) cannot pass in
+       a block that draws nothing on TopMetal2, which is the chip's layer.
+     - TM2.c stands in ``signoff/pending`` under the density configuration, and the
+       integration notes give the TopMetal2 density that the chip must reach.
+     - the density run of ``make signoff``
+     - TM2.c is the only rule of the density run that fails over the L itself
+       (``runs/signoff_r19.rst``).
+   * - R1.1-2
+     - serious
+     - Measured over the layout's extent, the empty notch takes part of every window
+       at the north-east corner and fails the windowed density rules there.
+     - The L is drawn on layer 189/0 in the GDS's top cell. The kit's deck takes
+       the chip area from it, but still counts a window's part outside it as empty,
+       so the six windows over the notch fail on Activ and Metal1 to Metal5. Their
+       rows in ``signoff/pending`` are marked as the deck's, and the fill check's
+       windows rule, on the same windows over their part inside the L, stands in.
+       Metal5 is filled over the SRAMs, without which three windows over the east
+       row held 8 to 19% inside the L.
+     - the density run and the windows rule of ``make fill-check``, with the
+       ``windows`` case of ``make fill-check-bad``
+     - The case as reviewed is not removed by the L alone. Every window meets the
+       kit's range inside the L (``runs/signoff_r19.rst``).
+   * - R1.1-3
+     - serious
+     - The kit's filler scripts draw nothing without a seal ring, and the flow's
+       platform fill rules fill TopMetal2 and TopMetal1 up to the outline.
+     - The metals are filled by the flow's density fill with the project's own rules
+       (Metal1 to Metal5), and Activ, GatPoly and TopMetal1 by the project's own
+       script. The fill check fails on any shape on TopMetal2 and any shape in the
+       notch.
+     - ``make fill-check``, and ``make fill-check-bad``, which fails on each of six
+       bad copies
+     - Passed on ``flow_r27``. The first filled layouts failed the notch rule,
+       because cells at the row ends reached 0.24 um into the notch, and the rows
+       now end a site short of it.
+   * - R1.1-4
+     - serious
+     - Fill drawn on no net is not seen by sign-off's extraction, so two ordinary
+       extractions read the same timing with and without fill.
+     - The fill is tied to VSS in a scratch copy, which is extracted and timed at the
+       slow and fast corners, and sign-off's slacks must hold with the largest
+       loss at any endpoint taken off.
+     - ``make fill-bound``, and ``make fill-bound-bad``
+     - Passed on ``flow_r27`` (``runs/fill_bound.rst``).
+   * - R1.1-5
+     - minor
+     - Spare flops with tied clocks break the floorplan check's clock and chain rules
+       and the flow's endpoint check.
+     - Both checks leave the ``spare_`` prefix out of those rules by name and count
+       the spares by kind against the plan, and check their ties and open outputs.
+     - ``make spares-check-bad``: a spare flop whose reset tie is removed, and a logic
+       flop under the prefix
+     - Both checks fail on both cases in CI.

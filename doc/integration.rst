@@ -12,7 +12,7 @@ presentation "USB 2.0 Hub Additions" (slides 7 and 8). The hub controller runs o
 The block is one flat hard block in the shape of an L. The PHY and its PLL stand in
 the notch of the L, next to the block's UTMI+ and clock pins. The chip routes over
 the block only on TopMetal2, which also carries the supply to the block's TopMetal1
-straps.
+straps. The block carries its own fill, and the chip draws no fill inside the L.
 
 
 Hand-off views
@@ -29,7 +29,8 @@ run record ``handoff``.
    * - file
      - contents
    * - ``takahe_mtt.gds``
-     - the merged layout, cells and SRAMs included, as signed off
+     - the merged and filled layout, cells and SRAMs included, with the L on layer
+       189/0, as signed off
    * - ``takahe_mtt.lef``
      - the abstract of the L, class BLOCK, with the notch outside the block. The
        signal pins stand on their layers and the VDD and VSS straps on TopMetal1 are
@@ -45,7 +46,8 @@ run record ``handoff``.
    * - ``takahe_mtt_pg.v``
      - the netlist with VDD and VSS
    * - ``takahe_mtt_slow.spef``, ``takahe_mtt_typ.spef``, ``takahe_mtt_fast.spef``
-     - parasitics at maximum, typical and minimum RC
+     - the parasitics that sign-off timed, from the same run, at maximum, typical
+       and minimum RC
    * - ``takahe_mtt_func.sdc``, ``takahe_mtt_shift.sdc``
      - the block's constraints in each mode, with the budgets of the pin table
 
@@ -84,9 +86,10 @@ What the models leave out
   under Clocks and resets.
 - The kit has the SRAM's fast view at -55 C only, so at the fast corner the SRAMs
   are timed at -55 C and the cells at -40 C.
-- The slow and fast parasitics are one nominal extraction with its capacitance
-  scaled by 1.112 and 0.893, the spread of the kit's maximum and minimum rule sets,
-  and its resistance kept.
+- The parasitics are sign-off's extraction with the kit's nominal rules, its
+  capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner and its
+  resistance kept. The extraction leaves out the metal fill, which is on no net
+  (Fill and density).
 - Mode ``shift`` has no model at the typical corner.
 - The arcs start at the pins, without the chip's drivers, which see each pin's
   capacitance. Setup and hold include the block's own derates, and the
@@ -96,11 +99,14 @@ What the models leave out
   ``handoff``).
 - ``scan_en`` and ``scan_mode`` have no arcs in ``func``, and ``scan_mode`` none in
   ``shift``, since case analysis holds them. The resets carry recovery checks
-  against both clocks, but not the block's own one-period bound on them.
+  against both clocks, but not the block's own one-period bound on them. In
+  ``shift``, ``scan_en`` is bounded into the ``clk_core`` flops in the same way, and
+  the slow model gives it 0.58 ns more setup slack than the flat block on ``flow_r27``, because it
+  credits the capture clock's latency (run record ``handoff``).
 - No internal path of the block is in the models.
 - Power comes from one workload, the bench run ``workload`` with all four classic
   buses busy, on the final netlist at the typical corner and without glitches
-  (35.9 mW in run ``signoff_r18``). The eight SRAMs drew 0.0045 mW together in that
+  (35.8 mW in run ``signoff_r20``). The eight SRAMs drew 0.0045 mW together in that
   workload (run ``signoff_full2``), while one write on every clk_core cycle would
   cost each of them 2.8 mW (23.5 pJ a write in the typical Liberty).
 
@@ -240,7 +246,80 @@ notch's west edge.
        978.24 um
      - 10.19 um to the notch's west edge
 
-Standard cells and signal wires stand up to the notch's edges, where the rows end.
+The rows end one site (0.48 um) short of the notch's edges, so that no cell's well
+or implant reaches into the notch, and signal wires stand up to the edges.
+
+
+Fill and density
+----------------
+
+The block is filled and held to the kit's density rules over the L, so the chip
+draws no fill inside the L on any layer but TopMetal2. Metal1 to Metal5 are filled by
+the flow's density fill with the project's own rules after the last routing change,
+and Activ, GatPoly and TopMetal1 by the project's own script in the GDS, with the
+sizes and spaces of the kit's fill rules. The fill shapes are on datatype 22 and on
+no net. No fill stands in the notch or within 5 um of the L's outline, notch edges
+included, and only Metal5 fill covers the SRAMs. The GDS also carries the L as one
+polygon on layer 189/0, over which the kit's density deck measures.
+
+.. list-table:: Fill of layout ``flow_r27`` (fill check)
+   :header-rows: 1
+
+   * - layer
+     - fill shapes
+     - fill, % of the L
+     - lowest window inside the L
+   * - Activ
+     - 2,188
+     - 1.40
+     - 32.6%
+   * - Metal1
+     - 51,247
+     - 15.3
+     - 31.9%
+   * - Metal2
+     - 84,979
+     - 27.3
+     - 33.9%
+   * - Metal3
+     - 62,744
+     - 21.5
+     - 30.4%
+   * - Metal4
+     - 58,512
+     - 26.9
+     - 31.8%
+   * - Metal5
+     - 79,889
+     - 41.6
+     - 34.8%
+   * - TopMetal1
+     - 11,068
+     - 33.6
+     - no windowed rule
+
+A window is one of the kit's 800 um windows at a 400 um step, taken over its part
+inside the L. Every window meets the kit's range there, at least 25% and at most
+65% of Activ and 75% of each metal. The kit's deck counts a window's part outside
+the 189/0 boundary as empty, so it fails the six windows that overlap the notch,
+although their parts inside the L meet the range. The chip judges those windows
+with the PHY in the notch.
+
+At the seam the chip must keep the following:
+
+- Fill of the chip may come up to the outline at the kit's own fill spaces. The
+  block's fill stays 5 um inside it, more than the kit's largest filler space
+  (4.9 um, TopMetal1 filler to TRANS).
+- In every 800 um window that crosses the outline, the notch included, the chip's
+  part must hold at least 25% of Activ and of each of Metal1 to Metal5, and at most
+  65% and 75%, since the block's part already meets these figures.
+- TopMetal2 is the chip's, and the block draws none. The chip must reach the kit's
+  global TopMetal2 density of at least 25% (rule TM2.c) with its feed straps and
+  its own TopMetal2 fill over the L, which it draws there as anywhere else.
+
+Sign-off's extraction does not see fill that is on no net. The fill's effect on
+timing is bounded in the run record ``fill_bound`` by tying all of it to VSS, and
+sign-off holds with that bound taken off.
 
 
 Supply
@@ -336,9 +415,13 @@ drop down to the feed points, the TopVia2 cuts included.
      - layout
      - drop at the feed points
      - limit
-   * - ``signoff_r18``
+   * - ``signoff_r18``, release 1.0
      - ``flow_r26``
      - 0.066% (0.79 mV)
+     - 3% (36 mV) on each rail
+   * - ``signoff_r20``, release 1.1
+     - ``flow_r28``
+     - 0.074% (0.88 mV)
      - 3% (36 mV) on each rail
 
 
@@ -542,6 +625,92 @@ layout's record.
 .. include:: scan_chains.inc
 
 
+Spare cells
+-----------
+
+The block holds 77 spare groups for changes in metal only. A change of function
+after tape-out is made on these cells by an ECO stage, written and run then, that
+reconnects them and routes the changed nets. Every spare instance is named with the
+prefix ``spare_``. Its inputs are tied low by a tie cell of its group, so the spare
+flop is held in reset with its clock low, and its outputs are open. The spares are
+in no scan chain and on no clock tree.
+
+A base group holds eight cells, and a dense group, placed where 700 or more logic
+cells are nearer to it than to any other group, holds twelve.
+
+.. list-table:: Spare cells of layout ``flow_r27``
+   :header-rows: 1
+
+   * - cell
+     - base group
+     - dense group
+     - in the block
+   * - ``sg13g2_inv_1``
+     - 2
+     - 2
+     - 154
+   * - ``sg13g2_buf_2``
+     - 1
+     - 1
+     - 77
+   * - ``sg13g2_buf_4``
+     -
+     - 1
+     - 28
+   * - ``sg13g2_nand2_1``
+     - 1
+     - 2
+     - 105
+   * - ``sg13g2_nor2_1``
+     - 1
+     - 2
+     - 105
+   * - ``sg13g2_a21o_1`` (AND-OR)
+     - 1
+     - 1
+     - 77
+   * - ``sg13g2_a22oi_1`` (AND-OR-invert)
+     -
+     - 1
+     - 28
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 1
+     - 77
+   * - ``sg13g2_dfrbp_1`` (flop with reset)
+     - 1
+     - 1
+     - 77
+   * - ``sg13g2_tielo``
+     - 2
+     - 4
+     - 210
+
+The 728 gates and flops are 1.95% of the 37,240 logic cells, and 938 instances in
+all with the ties. Sixty-eight groups stand on a lattice over the core rows of both
+arms, 308 um by 231 um, moved off the SRAMs and their halos, and only where a logic
+cell needs them. Nine more stand at the densest flops of the four serial engines
+(along the south edge, from x = 250 um at the west end to x = 2,527 um at the east
+end), of the four port schedulers with their frame budget counters, and of the
+complete-split matcher, 215 um west of the notch's west edge. A fix of a few gates
+and a flop reaches a group from any logic cell within the Manhattan distance below,
+measured between cell centres and the group's centre on the routed block.
+
+.. list-table:: Reach of the spare groups, layout ``flow_r27`` (``make spare-reach``)
+   :header-rows: 1
+
+   * - median
+     - 95th percentile
+     - largest
+     - limit
+   * - 88.0 um
+     - 128.8 um
+     - 139.4 um
+     - 150 um
+
+The distance ignores obstacles, so a fix that routes round an SRAM is longer.
+
+
 What the chip provides
 ----------------------
 
@@ -606,13 +775,13 @@ the Specification, so neither names a run.
      - kind
      - run
    * - static drop at the rule's feed points
-     - 0.066% (0.79 mV)
+     - 0.074% (0.88 mV)
      - measured
-     - ``signoff_r18``
+     - ``signoff_r20``
    * - power of the workload
-     - 35.9 mW
+     - 35.8 mW
      - measured
-     - ``signoff_r18``
+     - ``signoff_r20``
    * - static drop at the rule's worst offset
      - 1.03 mV on VDD, 0.85 mV on VSS
      - measured
@@ -652,11 +821,27 @@ the Specification, so neither names a run.
    * - pin centres and core rows
      - pin table, Outline, Keep-outs
      - measured
-     - ``flow_r26``
+     - ``flow_r27``
    * - scan chain lengths
      - chain table
      - measured
-     - ``flow_r26``
+     - ``flow_r27``
+   * - fill shapes and windowed coverage inside the L
+     - Fill and density
+     - measured
+     - ``make fill-check`` on ``flow_r27``
+   * - global densities over the L
+     - Fill and density
+     - measured
+     - density run of ``signoff_r20``
+   * - spare counts and reach
+     - Spare cells
+     - measured
+     - ``flow_r27``
+   * - fill's bound on timing
+     - +0.31 ns of setup and +0.038 ns of hold left
+     - estimate, fill tied to ground
+     - ``signoff_r19`` (``runs/fill_bound.rst``)
    * - SRAM clearance to the notch
      - 10.81 um and 10.19 um
      - derived from the floorplan script

@@ -404,35 +404,92 @@ The runs before the two-pass detailed route are not part of the basis. Among the
 (the run record *flow_r12: the RTL after the second review, to GDS*).
 
 
+Fill
+----
+
+The block is filled in two places. The flow's density fill draws Metal1 to Metal5
+after the ECO, with the rules in ``flow/fill/metal_fill.json``, and
+``flow/fill/fill_trim.tcl`` then clears the notch, a 5 um band inside the L and the
+SRAMs with a 3 um keep-out, except on Metal5, which the SRAMs leave free.
+``flow/fill/layout_fill.py`` draws Activ, GatPoly and TopMetal1 into the merged GDS,
+with the sizes and spaces of the kit's filler rules, and the L on layer 189/0 for
+the kit's density deck. The platform's own fill rules are not used, since they also
+fill TopMetal1 and TopMetal2 up to the outline, and the kit's filler scripts are not
+used, since they fill only inside a seal ring.
+
+.. list-table:: Metal fill rules (flow/fill/metal_fill.json)
+   :header-rows: 1
+
+   * - layer
+     - shapes, um
+     - space to fill
+     - space to other metal
+   * - Metal1, Metal4
+     - 5 x 5, 5 x 2, 5 x 1, 2 x 1
+     - 0.6
+     - 0.6
+   * - Metal2, Metal3
+     - the same
+     - 0.42
+     - 0.42
+   * - Metal5
+     - the same
+     - 0.6
+     - 0.42
+
+Metal2 and Metal3 keep only the kit's minimum space, since with 0.6 um their 800 um
+windows west of the notch reached only 24.7%.
+
+The flow's extractor counts fill that is on no net, and sign-off's does not. On
+``flow_r27`` the flow read 6.1% more wire capacitance with the fill in the database
+and sign-off's extractor read none. The final report therefore extracts the block
+without its fill for the records and the correlation below, and keeps the reading
+with fill as ``6_final_filled``.
+
+The fill's effect is bounded by ``make fill-bound``, which ties every metal fill
+shape to VSS in a scratch copy of the database and extracts and times it as
+sign-off does (run record ``fill_bound``). On ``flow_r27`` grounded fill added 10.0%
+of wire capacitance, from 0.5% on Metal1 to 2.9% on Metal4 and Metal5, and cost up to
+0.65 ns of setup at one endpoint and 0.02 ns of hold. A next block on this kit should
+expect a loss of that order on its longest paths at the slow corner. This block keeps
+at least +0.31 ns of setup and +0.038 ns of hold with the bound taken off, so the
+stage margins were not widened for fill.
+
+
 Correlation on the released layout
 ----------------------------------
 
 The method and every earlier run are in the run record *Correlation of the estimates
 with the routed block*, and the targets in the specification's Flow set-up section.
-The figures below are those of layout ``flow_r26``, which release 1.0 was built
-from, as its release run ``signoff_r18`` measured them (``runs/rc_correlation.csv``
-and ``runs/stage_margins.csv``).
+The figures below are those of layout ``flow_r27``, which release 1.1 was built
+from, as its record run ``signoff_r19`` measured them (``runs/rc_correlation.csv``
+and ``runs/stage_margins.csv``). The extraction is that of the block without its
+fill (Fill).
 
-.. list-table:: Correlation of flow_r26
+.. list-table:: Correlation of flow_r27
    :header-rows: 1
    :widths: 46 38 16
 
    * - figure
-     - ``flow_r26``
+     - ``flow_r27``
      - verdict
-   * - mean capacitance error, 7,745 nets over 100 um
-     - -1.0%
+   * - mean capacitance error, 7,780 nets over 100 um
+     - -1.1%
      - met
    * - nets within 20% of extraction
-     - 96.6%
+     - 96.4%
      - met
    * - routed slack against the global-route prediction less its margin
-     - +1.025 ns before the ECO, which found nothing to repair, against at least
-       +0.751 ns (+0.801 ns less 0.050 ns)
+     - +0.932 ns before the ECO, which found nothing to repair, against at least
+       +0.560 ns (+0.610 ns less 0.050 ns)
      - met
    * - largest stage loss against its margin
-     - clock tree, 0.027 ns against 0.100 ns
-     - within
+     - clock tree, 0.109 ns against 0.100 ns
+     - over
+
+The clock tree's loss on ``flow_r27`` is 9 ps over its margin. The margins were not
+derived again from this run for release 1.1. Taken into their basis, it would give
+the clock tree 0.150 ns.
 
 On ``flow_r23`` the clock tree lost 0.093 ns, the largest loss of the record, against
 the 0.050 ns that the margins gave it then. The margins took that run into their

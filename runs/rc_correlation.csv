@@ -21,3 +21,4 @@ flow_r21,7945,-1.6,96.1,-3.7,met
 flow_r23,7738,-1.0,96.7,-2.8,met
 flow_r25,7745,-1.0,96.6,-3.0,met
 flow_r26,7745,-1.0,96.6,-3.0,met
+flow_r27,7780,-1.1,96.4,-3.1,met

@@ -65,3 +65,13 @@ flow_r26,finish,1.025,0.000,0.088,0,0,1588907
 signoff_r18,release sign-off of flow_r26,1.027,,0.049,0,0,1588907
 drc_extra_r24,extra DRC rules on flow_r24,,,,,0,
 handoff_r3,hand-off views of flow_r26,1.026,,0.088,,,
+spares_r1,finish with spares (baseline without: +1.025 ns),1.015,0.000,0.064,0,0,
+flow_fill1,finish with spares and first fill,1.015,0.000,0.064,0,0,
+signoff_fill1,sign-off of flow_fill1,1.021,,0.052,0,0,
+density_r1,density rules on a copy of flow_fill1,,,,,37,
+fill_bound_r1,fill bound on a layout with the first fill rules,1.020,,0.069,,,
+handoff_r4,hand-off views with sign-off's parasitics on an older cached layout,1.056,,,,,
+flow_r27,finish,0.932,0.000,0.069,0,0,1598959
+signoff_r19,sign-off of flow_r27 (record),0.955,,0.057,0,0,1598959
+fill_bound_r2,fill bound of flow_r27 in signoff_r19,0.619,,0.056,,,
+handoff_r5,hand-off views of flow_r27 in signoff_r19,0.955,,0.057,,,

@@ -51,3 +51,7 @@ flow_r26,synthesis,-1.030,0.050,1.025,1.025,-2.055,-2.055,yes,no
 flow_r26,placement,0.928,0.050,1.025,1.025,-0.097,-0.097,yes,no
 flow_r26,clock_tree,1.052,0.100,1.025,1.025,0.027,0.027,yes,no
 flow_r26,global_route,0.801,0.050,1.025,1.025,-0.224,-0.224,yes,no
+flow_r27,synthesis,-1.030,0.050,0.932,0.932,-1.962,-1.962,yes,no
+flow_r27,placement,0.931,0.050,0.932,0.932,-0.001,-0.001,yes,no
+flow_r27,clock_tree,1.041,0.100,0.932,0.932,0.109,0.109,no,no
+flow_r27,global_route,0.610,0.050,0.932,0.932,-0.322,-0.322,yes,no

@@ -1,0 +1,57 @@
+fill_bound: the metal fill's effect on timing
+=============================================
+
+Sign-off extracts the routed database with the kit's nominal rules and scales the
+capacitance by 1.12 and 0.88 for the slow and fast corners. The metal fill is on no
+net, and sign-off's extractor does not see it: the filled and unfilled layouts
+extract to the same picofarad. ``make fill-bound`` therefore bounds the fill's
+effect in a scratch copy of the final database, in which every fill shape becomes a
+box of a VSS special wire, the pessimistic case. Both copies are extracted as
+sign-off does it and timed one corner and mode a session, and sign-off's slack less
+the largest loss at any endpoint must stay at or above zero.
+
+The first bound (``fill_bound_r1``, on a layout with the first fill rules) showed that the effect is
+real and that grounding reads it: sign-off's extractor gave +8.6% of wire
+capacitance from grounded fill and +0.000% from the same fill on no net. A grounded
+box of shape ``FILLWIRE`` and one of shape ``NONE`` gave the same total. The flow's
+own extractor counts fill on no net, +5.2% on that layout.
+
+Run ``signoff_r19`` on layout ``flow_r27``, the layout of release 1.1:
+
+======================  ==========  ==========  =========
+wire capacitance (pF)   nominal     slow        fast
+======================  ==========  ==========  =========
+no fill, or fill        497.7       557.5       438.0
+fill grounded           547.3       613.0       481.6
+change                  +9.96%      +9.96%      +9.96%
+======================  ==========  ==========  =========
+
+Grounded a layer at a time, the fill adds 0.53% (Metal1), 2.11% (Metal2), 1.90%
+(Metal3), 2.93% (Metal4) and 2.94% (Metal5). The 71 matcher nets routed on Metal5
+gain 6.1%.
+
+====================  ==========  ===============  =============  ===========
+check                 sign-off    worst, grounded  largest loss   margin left
+====================  ==========  ===============  =============  ===========
+setup, slow, func     +0.977 ns   +0.914 ns        0.598 ns       +0.379 ns
+setup, slow, shift    +0.955 ns   +0.619 ns        0.648 ns       +0.307 ns
+hold, fast, func      +0.064 ns   +0.079 ns        0.019 ns       +0.045 ns
+hold, fast, shift     +0.057 ns   +0.056 ns        0.019 ns       +0.038 ns
+====================  ==========  ===============  =============  ===========
+
+The largest loss is that of any one endpoint, and the margin left is sign-off's
+slack less it.
+
+The largest setup loss is on port 3's scheduler (``periodic_room``) in ``func`` and
+on port 2's segment count enable in ``shift``, and the largest hold loss on the
+matcher's ``ssplit_pending``. The matcher's worst setup paths over Metal5, from
+``pserve_select`` to the periodic tables' ``answer`` registers, lose 0.04 to 0.16 ns
+and keep at least +1.21 ns. Sign-off holds with the bound taken off, so the stage
+margins were not changed for fill.
+
+``make fill-bound-bad`` shows the summary failing (exit 1) on a sign-off report whose
+slacks are below the loss, and stopping (exit 2) on one without figures.
+
+The bound is pessimistic: grounded fill takes the whole coupling to ground, and the
+largest loss of any endpoint is charged to the worst slack. It was not taken further,
+and fill on no net was not extracted by any other tool.
