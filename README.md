@@ -108,6 +108,17 @@ the models leave out. The block is filled, so the chip must not fill inside the 
 and the chip meets TopMetal2's global density (TM2.c), since the block draws nothing
 on TopMetal2.
 
+## Spare cells
+
+The block holds 77 spare groups (`spare_` prefix) for changes in metal only: 68 on a
+308 um by 231 um lattice over the core rows of both arms, and one at each serial
+engine along the south edge, each port scheduler and the complete-split matcher.
+They hold 154 `sg13g2_inv_1`, 77 `sg13g2_buf_2`, 28 `sg13g2_buf_4`, 105
+`sg13g2_nand2_1`, 105 `sg13g2_nor2_1`, 77 `sg13g2_a21o_1`, 28 `sg13g2_a22oi_1`, 77
+`sg13g2_mux2_1` and 77 `sg13g2_dfrbp_1`, with 210 `sg13g2_tielo` holding their
+inputs low. The next change of function is to be made on them by an ECO stage in
+metal only. The integration notes (Spare cells) give the groups' mix and reach.
+
 ## Status
 
 Closed: the specification, the protocol models and the design reviews (DR-1 to DR-15
