@@ -262,43 +262,64 @@ no net. No fill stands in the notch or within 5 um of the L's outline, notch edg
 included, and only Metal5 fill covers the SRAMs. The GDS also carries the L as one
 polygon on layer 189/0, over which the kit's density deck measures.
 
-.. list-table:: Fill of layout ``flow_r27`` (fill check)
+.. list-table:: Fill of layout ``flow_r27`` (fill check, and the density run of ``signoff_r20``)
    :header-rows: 1
 
    * - layer
      - fill shapes
      - fill, % of the L
+     - density over the L
      - lowest window inside the L
    * - Activ
      - 2,188
      - 1.40
+     - 35.6%
      - 32.6%
+   * - GatPoly
+     - none
+     - 0
+     - 23.5%
+     - no windowed rule
    * - Metal1
      - 51,247
      - 15.3
+     - 42.5%
      - 31.9%
    * - Metal2
      - 84,979
      - 27.3
+     - 41.9%
      - 33.9%
    * - Metal3
      - 62,744
      - 21.5
+     - 40.7%
      - 30.4%
    * - Metal4
      - 58,512
      - 26.9
+     - 43.2%
      - 31.8%
    * - Metal5
      - 79,889
      - 41.6
+     - 51.4%
      - 34.8%
    * - TopMetal1
      - 11,068
      - 33.6
+     - 43.5%
+     - no windowed rule
+   * - TopMetal2
+     - none
+     - 0
+     - 0%
      - no windowed rule
 
-A window is one of the kit's 800 um windows at a 400 um step, taken over its part
+The kit's global ranges over the L are 35 to 55% for Activ, at least 15% for
+GatPoly, 35 to 60% for Metal1 to Metal5 and 25 to 70% for TopMetal1 and TopMetal2.
+Activ stands 0.6 points above its minimum, since its fill goes only where no row
+stands. A window is one of the kit's 800 um windows at a 400 um step, taken over its part
 inside the L. Every window meets the kit's range there, at least 25% and at most
 65% of Activ and 75% of each metal. The kit's deck counts a window's part outside
 the 189/0 boundary as empty, so it fails the six windows that overlap the notch,

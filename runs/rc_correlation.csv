@@ -22,3 +22,4 @@ flow_r23,7738,-1.0,96.7,-2.8,met
 flow_r25,7745,-1.0,96.6,-3.0,met
 flow_r26,7745,-1.0,96.6,-3.0,met
 flow_r27,7780,-1.1,96.4,-3.1,met
+flow_r28,7780,-1.1,96.4,-3.1,met

@@ -75,3 +75,7 @@ flow_r27,finish,0.932,0.000,0.069,0,0,1598959
 signoff_r19,sign-off of flow_r27 (record),0.955,,0.057,0,0,1598959
 fill_bound_r2,fill bound of flow_r27 in signoff_r19,0.619,,0.056,,,
 handoff_r5,hand-off views of flow_r27 in signoff_r19,0.955,,0.057,,,
+flow_r28,finish (same DEF as flow_r27),0.932,0.000,0.069,0,0,1598959
+signoff_r20,release sign-off of flow_r28,0.955,,0.057,0,0,1598959
+fill_bound_r3,fill bound of flow_r28 in signoff_r20,0.619,,0.056,,,
+handoff_r6,hand-off views of flow_r28 in signoff_r20,0.955,,0.057,,,

@@ -55,3 +55,7 @@ flow_r27,synthesis,-1.030,0.050,0.932,0.932,-1.962,-1.962,yes,no
 flow_r27,placement,0.931,0.050,0.932,0.932,-0.001,-0.001,yes,no
 flow_r27,clock_tree,1.041,0.100,0.932,0.932,0.109,0.109,no,no
 flow_r27,global_route,0.610,0.050,0.932,0.932,-0.322,-0.322,yes,no
+flow_r28,synthesis,-1.030,0.050,0.932,0.932,-1.962,-1.962,yes,no
+flow_r28,placement,0.931,0.050,0.932,0.932,-0.001,-0.001,yes,no
+flow_r28,clock_tree,1.041,0.100,0.932,0.932,0.109,0.109,no,no
+flow_r28,global_route,0.610,0.050,0.932,0.932,-0.322,-0.322,yes,no
