@@ -8,6 +8,22 @@ only change is ``extra_rules = true``, and only the drc check::
 
   signoff run build/drc_extra/takahe_mtt.toml --only drc -j 3 -D flow=<layout> --out <folder>
 
+Run ``drc_extra_r27`` took the filled GDS of ``flow_r27``, the layout of release 1.1,
+which is the same as that of ``flow_r28`` (the release run ``signoff_r20``), compared
+with KLayout's layout diff::
+
+  PASS  drc          3 of 3 items passed, 5101 s
+          note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
+          note: density was not checked
+
+The filled GDS matched the database, and each deck, main and extra, ran to the end
+with no marker. The run took 85 minutes, beside the record and release runs, and
+``extra0`` alone took 71 of them. The density rules run in the density configuration
+of ``make signoff`` (``runs/signoff_r19.rst``).
+
+Release 1.0
+-----------
+
 Run ``drc_extra_r24`` took the layout of ``flow_r24``, built with the flow of commit a0c6ad4,
 which has the same DEF as ``flow_r25`` (the record run ``signoff_r17``) and
 ``flow_r26`` (the release run ``signoff_r18``), and the same GDS but for the dates in
@@ -19,7 +35,7 @@ its headers (compared record by record with those left out)::
 
 The GDS matched the database, and each deck, main and extra (``front``, ``back``,
 ``wells`` and ``extra0`` to ``extra5``), ran to the end with no marker. The run took
-70 minutes. Density rules were not run, as in every sign-off run of the block.
+70 minutes. Density rules were not run then.
 
 Earlier runs:
 

@@ -79,3 +79,4 @@ flow_r28,finish (same DEF as flow_r27),0.932,0.000,0.069,0,0,1598959
 signoff_r20,release sign-off of flow_r28,0.955,,0.057,0,0,1598959
 fill_bound_r3,fill bound of flow_r28 in signoff_r20,0.619,,0.056,,,
 handoff_r6,hand-off views of flow_r28 in signoff_r20,0.955,,0.057,,,
+drc_extra_r27,extra DRC rules on flow_r27 (filled GDS),,,,,0,

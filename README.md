@@ -64,7 +64,7 @@ another run.
 | coverage of lines and branches | 90% | 97.8%, 96.4% | `signoff_r20` |
 | scan shift through all nine chains | every bit | no mismatch | `make scan-shift` in `signoff_r20` |
 | no unknown control output after reset | none | none, RTL and netlist | `make four-state` in `signoff_r20` |
-| hand-off views read back | within 2% of the period | HANDOFF_FIG | `runs/handoff.rst` |
+| hand-off views read back | within 2% of the period | worst slacks within 1.3 ps of sign-off's in both modes at every corner, model port slacks within 44 ps of the flat ones, SPEFs identical to sign-off's, supply netlist and antenna figures matching | `runs/handoff.rst` |
 
 The block is flat, so there is no separate flat-timing script: sign-off's timing is
 already the flat timing.
@@ -81,10 +81,10 @@ What the spares and the fill cost against release 1.0 (`signoff_r18` against
 | cell area, utilization of the core | 881,054 um², 41.4% | 891,106 um², 41.7% |
 
 The `shift` setup slack is now set by `rst_core_n`'s one-period bound to port 3's
-serial engine at the east end (7.08 ns through its buffer tree), which the flow times
-only in `func`, where the reset synchronizers stand in the path. It held 2.24 ns on
-1.0. The spares and the rows cut short of the notch moved the placement, and the
-cause was not isolated further.
+serial engine at the east end (7.08 ns through its buffer tree). The flow times only
+`func`, where the reset enters through its synchronizers, so its repair does not see
+this bound. On 1.0 the worst `shift` path held 2.24 ns. The spares and the rows cut
+short of the notch moved the placement, and the cause was not isolated further.
 
 ## Hand-off views
 
