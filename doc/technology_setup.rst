@@ -434,6 +434,12 @@ paths first meet the gates' earlier clock.
      - 0.050 ns
      - -0.158 ns, ``flow_r23``
 
+These margins have not yet been judged on a layout outside their basis. The layout of
+release 1.2, ``flow_r30``, repeats the figures of ``flow_r29`` at every stage
+(``runs/stage_margins.csv``), so its pass says nothing about them. Each layout that was
+judged before against the margins of its day missed at one stage: the clock tree on
+``flow_r23`` and ``flow_r27``, and placement on ``flow_r29``.
+
 
 Timing of shift in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -68,7 +68,7 @@ DRC rules ran clean on the same layout (`runs/drc_extra.rst`). Every figure of
 | layer RC at global route: mean of nets over 100 um | within 10% | -1.0% | `flow_r30` |
 | layer RC at global route: nets within 20% | 95% | 95.9% | `flow_r30` |
 | routed, extracted setup slack, before the ECO, against the global-route prediction less its margin | no worse | +0.988 ns against at least +0.511 ns; the ECO found nothing to repair | `flow_r30` |
-| stage margins (synthesis, placement, clock tree, global route) | derived from the record | derived again with `flow_r27` and `flow_r29` in the basis; `flow_r30` stayed within every one | `runs/stage_margins.csv` |
+| stage margins (synthesis, placement, clock tree, global route) | derived from the record | derived again with `flow_r27` and `flow_r29` in the basis; not yet judged on a layout outside it, since `flow_r30` repeats the figures of `flow_r29` at every stage | `runs/stage_margins.csv` |
 | `shift` setup in the flow | at least 0.85 ns after the tree, at global route and after the ECO | +2.478, +1.181 and +1.355 ns | `flow_r30` |
 | DRC and LVS | clean | clean on the filled GDS: IHP's main rules and LVS in `signoff_r21` and `signoff_r22`, the extra rules on the same layout | `runs/drc_extra.rst` |
 | density over the L | the kit's rules | every rule but TM2.c, and the six windows over the notch, which the deck counts as empty (below) | `signoff_r21` density run, `make fill-check` |
