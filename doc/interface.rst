@@ -541,7 +541,7 @@ in the ring and its byte count.
    * - the ring lacks space for the whole chunk
    * - the microframe timer is not synchronized
    * - the port is disabled, suspended or stopped
-   * - OUT data packet with a bad CRC16 or ``utmi_rx_error``, or missing
+   * - OUT data packet with a bad CRC16 or ``utmi_rx_error``
    * - OUT data of more than 188 bytes (interrupt: 64)
    * - an isochronous begin or middle chunk with an odd byte count
 
@@ -649,14 +649,12 @@ possibly of zero length. The lookup takes the oldest live entry with the key.
    * - none
      - ERR
 
-The RTL does not yet meet the row for an aged segment when an earlier segment has
-aged and a later one remains. The finished entry then answers DATA0 or DATA1 with
-the remaining data only (DR-15 in the Design review chapter).
-
 Retirement and aging
    An entry retires at the microframe tick after its final answer, or when its last
    segment has been served or has aged. An isochronous OUT entry retires when its
-   classic transaction ends, because it has no complete-split. An entry of arrival
+   classic transaction ends, because it has no complete-split, or when the lane drops
+   it as late, at or after the tick into a+3. ``hc_tt_busy`` and the Get_TT_State
+   count follow its retirement. An entry of arrival
    sequence a retires at the tick into a+10 at the latest, so that the next
    transaction of its key, whose first complete-split comes at a+10 at the
    earliest, is never answered from it. A segment, or a handshake result, ages out
@@ -735,8 +733,8 @@ Done
    * - Reset_TT
      - From the accept, start-splits to the port are refused as for a stopped port.
        The packet in flight on the classic bus is completed. The lane then waits
-       until the device's answer has ended, or 18 bit times have passed without
-       one, and ignores that answer. Then every entry, buffer, segment, the ring
+       until the device's answer has ended (its EOP, J bit included), or 18 bit
+       times have passed without one, and ignores that answer. Then every entry, buffer, segment, the ring
        and the lane are cleared, and ``hc_tt_stopped`` and ``hc_port_error`` are
        cleared.
      - within 64 cycles of the accept, or of the end of that wait
@@ -888,7 +886,10 @@ Transaction
    isochronous. IN sends the token, waits for data or a handshake and answers good
    data with ACK unless isochronous. Errors are a timeout, a bad CRC, a bit-stuffing
    error (seven ones), a bad PID check and babble (data beyond a babble limit). A
-   device NAK is a result, not an error.
+   device NAK is a result, not an error. The bytes of a device packet with a bad PID
+   check are handled as those of a packet with a bad CRC16: they fill segments as they
+   arrive, a tick during the packet closes a segment that a complete-split can get as
+   MDATA, and the transaction finishes in error.
 
 IN data
    Bulk and control IN data go into buffer b of the results SRAM at words 384+32*b.
