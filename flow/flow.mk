@@ -123,34 +123,38 @@ equivalence: place
 		--libs "$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib" \
 		$(addprefix $(PROJECT_ROOT)/,$(RTL_FILES))
 
-# the RTL against that of an earlier release: the RTL is synthesized as above and the netlist is proved
-# equal to its own RTL and to the reference's, so that the two proofs chain through one netlist
-REFERENCE_COMMIT ?= ebddcda
+# the clock gates against the same RTL with every gate open: the RTL is synthesized as above, and the
+# netlist is proved equal to its own RTL and, with each gate read as the enable of its flops, to a
+# reference in which each gate passes every edge. The second proof holds only if every gate is enabled
+# whenever one of its registers loads. The gates listed here load their registers by the gate alone,
+# so the reference keeps them as cells.
 RTL_EQUIVALENCE_BUILD ?= $(PROJECT_ROOT)/build/rtl_equivalence
+RTL_GATES_KEPT := async_fifo:u_wr_gate async_fifo:u_rd_gate async_fifo:u_gate hub_sideband:u_state_gate \
+	tt_request:u_state_gate periodic_table:u_key_gate periodic_table:u_gate
 RTL_EQUIVALENCE_ARGS = --top takahe_mtt --netlist $(RTL_EQUIVALENCE_BUILD)/results/1_2_yosys.v \
 	--stages $(RTL_EQUIVALENCE_BUILD)/synth/stages --parameter PERIODIC_ENTRIES=$(PERIODIC_ENTRIES) \
 	--libs "$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib"
 
 .PHONY: rtl-equivalence rtl-equivalence-bad
 rtl-equivalence:
-	rm -rf $(addprefix $(RTL_EQUIVALENCE_BUILD)/,reference results synth own release)
+	rm -rf $(addprefix $(RTL_EQUIVALENCE_BUILD)/,reference results synth own open)
 	mkdir -p $(RTL_EQUIVALENCE_BUILD)/reference
-	git -C $(PROJECT_ROOT) cat-file -e $(REFERENCE_COMMIT)^{commit} 2> /dev/null \
-		|| git -C $(PROJECT_ROOT) fetch --quiet --unshallow \
-		|| echo "rtl-equivalence: $(REFERENCE_COMMIT) is not in this clone's history"
-	set -o pipefail; git -C $(PROJECT_ROOT) archive $(REFERENCE_COMMIT) design.json rtl \
-		| tar -x -C $(RTL_EQUIVALENCE_BUILD)/reference
+	set -e; for file in $(filter-out rtl/clock_gate.sv,$(RTL_FILES)); do \
+		cp $(PROJECT_ROOT)/$$file $(RTL_EQUIVALENCE_BUILD)/reference/; done
+	set -e; for gate in $(RTL_GATES_KEPT); do \
+		file=$(RTL_EQUIVALENCE_BUILD)/reference/$${gate%%:*}.sv; \
+		grep -q "clock_gate $${gate#*:} (" $$file || { echo "rtl-equivalence: no $$gate"; exit 1; }; \
+		sed -i "s/clock_gate $${gate#*:} (/clock_gate_kept $${gate#*:} (/" $$file; done
 	$(MAKE) --no-print-directory -C $(PROJECT_ROOT) FLOW_BUILD=$(RTL_EQUIVALENCE_BUILD) RTL_FILES="$(RTL_FILES)" \
 		$(RTL_EQUIVALENCE_BUILD)/results/1_2_yosys.v
 	$(EQUIVALENCE_RUN) --work $(RTL_EQUIVALENCE_BUILD)/own $(RTL_EQUIVALENCE_ARGS) \
 		$(addprefix $(PROJECT_ROOT)/,$(RTL_FILES))
-	$(RTL_EQUIVALENCE_RUN) --work $(RTL_EQUIVALENCE_BUILD)/release $(RTL_EQUIVALENCE_ARGS) \
-		$$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' \
-		$(RTL_EQUIVALENCE_BUILD)/reference)
+	$(RTL_EQUIVALENCE_RUN) --work $(RTL_EQUIVALENCE_BUILD)/open $(RTL_EQUIVALENCE_ARGS) \
+		$(foreach file,$(RTL_FILES),$(if $(filter rtl/clock_gate.sv,$(file)),$(PROJECT_ROOT)/checks/clock_gates_open.sv,$(RTL_EQUIVALENCE_BUILD)/reference/$(notdir $(file))))
 
-# the frame register of the microframe timer behind a clock gate that misses its load at each SOF; the
-# patch applies to the reference's timer, so that later changes to the timer leave the case as it is.
-# The netlist must prove equal to its own RTL and not equal to the reference.
+# a clock gate whose enable misses the load of the frame count at every SOF after the first; the patch applies to a
+# copy of the working tree's uframe_timer. The netlist must prove equal to its own RTL and not equal to
+# the reference with open gates.
 RTL_BAD_DIR := build/rtl_equivalence_bad
 RTL_EQUIVALENCE_BAD := $(PROJECT_ROOT)/$(RTL_BAD_DIR)
 # relative to the project, as synthesis takes RTL_FILES
@@ -159,8 +163,8 @@ RTL_BAD_TIMER := $(RTL_BAD_DIR)/rtl/uframe_timer.sv
 rtl-equivalence-bad:
 	rm -rf $(RTL_EQUIVALENCE_BAD)
 	mkdir -p $(RTL_EQUIVALENCE_BAD)/rtl
-	git -C $(PROJECT_ROOT) show $(REFERENCE_COMMIT):rtl/uframe_timer.sv > $(PROJECT_ROOT)/$(RTL_BAD_TIMER)
-	patch --quiet $(PROJECT_ROOT)/$(RTL_BAD_TIMER) $(PROJECT_ROOT)/tests/cases/rtl_equivalence_bad/frame_gate.patch
+	cp $(PROJECT_ROOT)/rtl/uframe_timer.sv $(PROJECT_ROOT)/$(RTL_BAD_TIMER)
+	patch --quiet $(PROJECT_ROOT)/$(RTL_BAD_TIMER) $(PROJECT_ROOT)/tests/cases/rtl_equivalence_bad/count_gate.patch
 	$(MAKE) --no-print-directory -C $(PROJECT_ROOT) rtl-equivalence RTL_EQUIVALENCE_BUILD=$(RTL_EQUIVALENCE_BAD) \
 		RTL_FILES="$(patsubst rtl/uframe_timer.sv,$(RTL_BAD_TIMER),$(RTL_FILES))" > $(RTL_EQUIVALENCE_BAD)/check.log 2>&1; \
 	status=$$?; verdicts=$$(sed -n 's/^equivalence: \(.*\) (.* exit [0-9]*)$$/\1/p' $(RTL_EQUIVALENCE_BAD)/check.log | paste -sd,); \
