@@ -174,6 +174,7 @@ module periodic_table #(
   logic [2:0] result_q;
   logic       result_data1_q;
   logic       tick_q;
+  logic       taken_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -188,6 +189,7 @@ module periodic_table #(
       result_q <= '0;
       result_data1_q <= 1'b0;
       tick_q <= 1'b0;
+      taken_q <= 1'b0;
     end else begin
       clear_q <= clear_all;
       take_q <= per_take;
@@ -200,6 +202,7 @@ module periodic_table #(
       result_q <= per_result;
       result_data1_q <= per_result_data1;
       tick_q <= uframe_tick;
+      taken_q <= take_q;
     end
   end
 
@@ -422,6 +425,8 @@ module periodic_table #(
       logic [2:0] answer_result;
       logic       result_aged;
       logic       settled;
+      logic [3:0] age;
+      logic       late;
       logic       expired;
       logic       retire;
 
@@ -524,7 +529,8 @@ module periodic_table #(
       settled = !e.queued && !e.running;
 
       // from a+10 on the next transaction of the key may be asked for, so the entry goes whatever it holds
-      expired = (uframe_seq - keys[i].arrival) >= 4'd10;
+      age = uframe_seq - keys[i].arrival;
+      expired = age >= 4'd10;
 
       retire = 1'b0;
       if (uframe_tick) begin
@@ -538,6 +544,11 @@ module periodic_table #(
       if (run_hit[i] && done_q && keys[i].iso && !keys[i].in)
         retire = 1'b1;
 
+      // an entry still queued from the tick into a+3 on has gone late, and answers ERR although the lane may
+      // drop it only much later. The queued mark is read before a take, so the answer stays ERR up to the
+      // drop's report, and the bank is clocked again in the cycle after a take.
+      late = entries[i].queued && (age >= 4'd3);
+
       // the answer is taken before retirement, which keeps that decision off the answer path. A retired
       // entry is not live, so its answer is never read.
       filling = '0;
@@ -547,9 +558,9 @@ module periodic_table #(
 
       // the loss is read before a creation clears it, to keep the allocation off the answer path. A new
       // entry is not finished, so its answer does not use the result.
-      answer_result = (lost_kept || lost_tick_kept) ? RESULT_ERR : e.result;
-      answers_next[i] = answer_of(e.seg_valid & ~e.seg_served, filling, current, e.finished, answer_result, data_pid,
-                                  e.answered && e.given_segment, e.given_last, e.given_slot);
+      answer_result = (lost_kept || lost_tick_kept || late) ? RESULT_ERR : e.result;
+      answers_next[i] = answer_of(e.seg_valid & ~e.seg_served, filling, current, e.finished || late, answer_result,
+                                  data_pid, e.answered && e.given_segment, e.given_last, e.given_slot);
 
       if (retire || clear_q) begin
         e.live = 1'b0;
@@ -565,7 +576,7 @@ module periodic_table #(
       entries_next[i] = e;
 
       bank_enable[i] = clear_q || create_hit[i] || append_hit[i] || fail_hit[i] || take_hit[i] || serve_hit[i]
-                       || uframe_tick || (run_hit[i] && (seg_open_q || seg_close_q || done_q));
+                       || uframe_tick || (run_hit[i] && (seg_open_q || seg_close_q || done_q || taken_q));
     end
   end
 
