@@ -226,14 +226,14 @@ module port_scheduler (
       // show the microframe before it
       if (issue_ready && !lane_clear && !uframe_tick) begin
         settle_count <= '0;
-        if (head_late) begin
-          cmd_drop <= 1'b1;
-        end else if (sof_pending) begin
+        if (sof_pending) begin
           sof_pending <= 1'b0;
           if (bus_usable) begin
             cmd_sof <= !port_lowspeed;
             cmd_keepalive <= port_lowspeed;
           end
+        end else if (head_late) begin
+          cmd_drop <= 1'b1;
         end else if (head_eligible && may_start && periodic_room) begin
           cmd_periodic <= 1'b1;
         end else if (retry_pending && (stop_request || retry_cleared)) begin
