@@ -208,7 +208,7 @@ module port_scheduler (
         settle_count <= settle_count + 3'd1;
       end
 
-      if (uframe_tick && (uframe == 3'd0)) begin
+      if (uframe_tick && (uframe == 3'd0) && timer_synced) begin
         sof_pending <= 1'b1;
       end
 

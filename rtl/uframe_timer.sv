@@ -26,6 +26,7 @@ module uframe_timer (
   logic        lost;
   logic        tick;
   logic        new_frame;
+  logic        aligned;
 
   assign lost = synced && (since_tick == LOST_LIMIT);
   assign tick = sof_valid || lost;
@@ -64,12 +65,16 @@ module uframe_timer (
       frame <= '0;
       uframe_seq <= '0;
       synced <= 1'b0;
+      aligned <= 1'b0;
     end else begin
       if (tick)
         uframe_seq <= uframe_seq + 4'd1;
 
       if (sof_valid) begin
         synced <= 1'b1;
+        // the lanes wait for the first sof with a new frame number, because the synchronizing sof can
+        // fall anywhere in the host's frame
+        aligned <= aligned || (synced && (sof_frame != frame));
         if (new_frame) begin
           frame <= sof_frame;
           uframe <= 3'd0;
@@ -99,7 +104,7 @@ module uframe_timer (
         port_uframe[p] <= uframe;
         port_frame[p] <= frame;
         port_uframe_seq[p] <= uframe_seq;
-        port_synced[p] <= synced;
+        port_synced[p] <= aligned;
       end
     end
   end
