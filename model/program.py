@@ -38,6 +38,7 @@ PKT_ACCESS = 1 << 2
 PKT_ERROR_AFTER = 1 << 3
 PKT_ANSWERED = 1 << 4
 PKT_ANCHOR = 1 << 5
+PKT_FRAME_START = 1 << 6
 
 # figures
 FIGURE_ACCEPT = 1 << 0

@@ -339,6 +339,8 @@ class Model:
         self.events = []
         self.event_seq = 0
         self.synced = False
+        self.started = False
+        self.frame_tick = False
         self.frame = 0
         self.uframe = 0
         self.seq = 0
@@ -451,13 +453,22 @@ class Model:
         if lost:
             self.uframe += 1
             if self.uframe == 8:
+                if not self.started:
+                    self.fail("a lost-SOF tick into microframe 0 comes before the first frame start")
                 self.uframe = 0
                 self.frame = (self.frame + 1) & 0x7FF
-        elif not self.synced or frame != self.frame:
+        elif not self.synced:
+            # the synchronizing SOF sets microframe 0 in the middle of the host's frame, so the lanes
+            # wait for the next frame number
             self.frame = frame
             self.uframe = 0
+        elif frame != self.frame:
+            self.frame = frame
+            self.uframe = 0
+            self.started = True
         else:
             self.uframe = min(self.uframe + 1, 7)
+        self.frame_tick = self.started and self.uframe == 0
         self.tick_abs = self.tick_abs + LOST_TICK_MARGIN if lost else self.unc + TICK_MARGIN
         self.synced = True
         self.seq += 1
@@ -465,7 +476,7 @@ class Model:
         self.tick_history.append((time, lost))
         self.lost_generation += 1
         self.push_event(time + self.lost_period(), "lost", self.lost_generation)
-        if self.uframe == 0:
+        if self.frame_tick:
             self.frame_start = time
         for port in self.ports:
             self.tick_port(port, time, lost)
@@ -509,11 +520,11 @@ class Model:
                 if entry.split.et == usb.ET_ISO and not entry.split.dir_in:
                     self.retire(port, entry)
                 self.free_ring(port)
-        if self.uframe == 0 and port.runnable():
+        if self.frame_tick and port.runnable():
             if port.lane_busy and port.lane_kind != KIND_SOF:
                 self.fail(f"port {port.index + 1}: the lane is busy at the frame's first tick "
                           f"({time / 1000:.1f} us); the classic SOF would be late")
-            port.sof_pending = (self.frame, port.stopped)
+            port.sof_pending = (self.frame, False)
         trigger = (None, self.tick_abs, None) if lost else (TICK_MARGIN, self.tick_abs, self.epoch)
         self.push_event(time + LANE_REACTION, "lane", (port.index, trigger))
 
@@ -577,7 +588,7 @@ class Model:
         return (time - self.frame_start) / usb.FS_BIT
 
     def lane_decide(self, port, time):
-        if port.lane_busy or not port.runnable():
+        if port.lane_busy or not port.runnable() or not self.started:
             return
         waiting_retry = [b for b in port.buffers if b.state == "RUNNING" and b.retry]
         if waiting_retry and (port.sof_pending is not None or self.head_eligible(port)):
@@ -601,8 +612,6 @@ class Model:
         retry = [b for b in port.buffers if b.state == "RUNNING" and b.retry]
         pending = [b for b in port.buffers if b.state == "PENDING"]
         if retry or pending:
-            if not self.synced:
-                self.fail(f"port {port.index + 1}: non-periodic work while the timer is not synchronized")
             # the guard holds back each transaction by its own speed, and the others keep their turn
             remaining = FRAME_BITS - self.frame_bit(time)
             order = retry[:1] if retry else sorted(pending, key=lambda b: (b.index - port.rr) % 4)
@@ -1313,7 +1322,7 @@ class Model:
             self.until(cmd.float("at") * 1000.0)
         elif cmd.has("align"):
             aligned = self.align(cmd)
-        elif self.prescan_sofs:
+        elif self.prescan_sofs and self.timebase_set:
             cmd.fail("once SOFs are scheduled with at=, every SOF needs at= or align=")
         tag = self.new_tag()
         err = cmd.get("err")
@@ -1330,6 +1339,9 @@ class Model:
             cmd.fail("an aligned SOF must be taken")
         if err is None and not held:
             self.tick(aligned if aligned is not None else end + 12 * usb.T_CORE, frame)
+            if self.frame_tick:
+                packet = next(op for op in reversed(self.host_ops) if op["code"] == P.OP_PKT)
+                packet["words"][2] |= P.PKT_FRAME_START << 16
         self.answer_op(Answer(P.EXP_NONE), tag, window=cmd.int("window", 0))
         self.note_step(begin)
 
@@ -2268,6 +2280,7 @@ class Model:
             port.reset_state()
             port.xacts, port.group, port.enabled, port.low_speed, port.suspended, port.ppm = keep
         self.synced = False
+        self.started = False
         self.frame = 0
         self.uframe = 0
         self.frame_start = None
