@@ -17,6 +17,10 @@ HANDSHAKE_DELAY_BITS = 4
 MAX_ATTEMPTS = 3
 ENTRY_LIFETIME = 10
 
+# device turnarounds are kept in 1/16 bit, or in these steps when finer, so that 0.05 bit at full speed
+# and one clk_core cycle (1/80 bit) at low speed are both exact
+FINE_STEPS = 1280
+
 # timing estimates and their margins (ns)
 LANE_REACTION = 400.0
 LANE_GAP_BITS = 2.5
@@ -72,6 +76,10 @@ class Response:
         if "@" in text:
             text, delay = text.split("@", 1)
             self.delay = float(delay)
+            steps = self.delay * FINE_STEPS
+            if abs(steps - round(steps)) > 1e-6 or not 0.0 <= steps <= 0xFFFF:
+                raise ScenarioError(f"line {line}: turnaround '{delay}' is not a multiple of 1/{FINE_STEPS} bit "
+                                    "below 51 bit times")
         parts = text.split(":")
         self.kind = parts[0]
         self.length = int(parts[1]) if len(parts) > 1 else 0
@@ -101,6 +109,11 @@ class Item:
         offset = image.add_bytes(self.data)
         word0 = self.kind | (self.speed << 4) | self.pre | (P.ITEM_ABORT if self.abort else 0)
         word3 = int(round(self.delay * 16)) & 0xFFFF
+
+        # a turnaround off the grid of sixteenths is given in finer steps
+        if abs(self.delay * 16 - round(self.delay * 16)) > 1e-6:
+            word0 |= P.ITEM_FINE_TURNAROUND
+            word3 = int(round(self.delay * FINE_STEPS)) & 0xFFFF
         word3 |= (self.errmode & 0xF) << 16
         word3 |= (self.errpos & 0xFFF) << 20
         return [word0, offset, len(self.data), word3]
