@@ -63,6 +63,9 @@ RESET_BACKGROUND = 1 << 1
 CUT_TIMED = 1
 ALIGN_TO_ANCHOR = 1 << 7
 
+# accept flags
+ACCEPT_ANSWER_WAIT = 1 << 2
+
 # classic items
 ITEM_H2D = 1
 ITEM_KEEPALIVE = 2

@@ -2091,7 +2091,10 @@ class Model:
                 cmd.fail("during= names a transaction")
             port = self.ports[split.port]
             xact = self.wait_for_data(split, cmd)
-            position = max(i for i, item in enumerate(xact.items) if len(item.data) > 8)
+            if cmd.get("packet", "data") == "token":
+                position = next(i for i, item in enumerate(xact.items) if item.kind == P.ITEM_H2D)
+            else:
+                position = max(i for i, item in enumerate(xact.items) if len(item.data) > 8)
             item = xact.items[position]
             count = cmd.int("bytes", 8)
             target = item.start + (8 + 8 * count) * bit_time(item.speed == P.SPEED_LOW)
@@ -2140,10 +2143,10 @@ class Model:
             elif kind == "reset":
                 if running is not None:
                     position = self.packet_in_flight(running, self.t)
-                    item = running.items[position]
                     after = self.after_word(port, running, position)
-                    done_time = item.end + 40 * usb.T_CORE
                     self.truncate_for_reset(port, running, position)
+                    done_time = self.answer_end(running, position) + 40 * usb.T_CORE
+                    flags |= P.ACCEPT_ANSWER_WAIT
                 self.drop_events(lambda e: e[2] in ("xend", "runout") and e[3][0] is port)
                 keep = (port.xacts, port.group, port.enabled, port.low_speed, port.suspended, port.ppm)
                 port.reset_state()
@@ -2219,6 +2222,17 @@ class Model:
                     self.fail("Reset_TT lies too close to a packet edge")
                 return position
         self.fail("Reset_TT does not fall inside a packet")
+
+    def answer_end(self, xact, position):
+        """End of the lane's wait after a Reset_TT: the device's answer with the J bit of its EOP, or 18 bit
+        times from the SE0-to-J transition of the lane's EOP when no answer follows."""
+        item = xact.items[position]
+        if item.kind == P.ITEM_D2H:
+            return item.end
+        following = xact.items[position + 1] if position + 1 < len(xact.items) else None
+        if following is not None and following.kind == P.ITEM_D2H:
+            return following.end
+        return item.end + (RESPONSE_TIMEOUT_BITS - 1) * bit_time(item.speed == P.SPEED_LOW)
 
     def truncate_for_reset(self, port, xact, position):
         item = xact.items[position]
