@@ -58,6 +58,8 @@ ANSWER_TICK_MARGIN = 1
 KIND_SOF = "sof"
 KIND_NP = "np"
 KIND_PERIODIC = "periodic"
+# a device packet that goes on after a core reset has ended its transaction in the block
+KIND_CUT = "cut"
 
 PID_BY_VALUE = {value: name for name, value in usb.PID_NAMES.items()}
 
@@ -523,7 +525,7 @@ class Model:
                     self.retire(port, entry)
                 self.free_ring(port)
         if self.uframe == 0 and port.runnable():
-            if port.lane_busy and port.lane_kind != KIND_SOF:
+            if port.lane_busy and port.lane_kind not in (KIND_SOF, KIND_CUT):
                 self.fail(f"port {port.index + 1}: the lane is busy at the frame's first tick "
                           f"({time / 1000:.1f} us); the classic SOF would be late")
             port.sof_pending = (self.frame, port.stopped)
@@ -979,8 +981,10 @@ class Model:
             return None
         if any(b.active() for b in port.buffers) or port.live_entries():
             return 1
-        if port.lane_busy and port.lane_kind != KIND_SOF:
+        if port.lane_busy and port.lane_kind not in (KIND_SOF, KIND_CUT):
             return 1
+        if port.lane_busy and port.lane_kind == KIND_CUT:
+            return 0
         if port.lane_busy:
             return None
         return 0
@@ -2113,7 +2117,7 @@ class Model:
         if request is not None and 1 <= request[1] <= 4:
             kind, number, key, et = request
             port = self.ports[number - 1]
-            running = port.lane_xact if port.lane_busy and port.lane_kind != KIND_SOF else None
+            running = port.lane_xact if port.lane_busy and port.lane_kind not in (KIND_SOF, KIND_CUT) else None
             if port.lane_busy and port.lane_kind == KIND_SOF and kind != "state":
                 cmd.fail("a TT request lies on a classic SOF")
             if kind == "clear":
@@ -2258,13 +2262,13 @@ class Model:
                 bits |= 1 << buffer.index
         value |= bits << 8
         value |= int(port.stopped) << 12
-        value |= int(port.lane_busy and port.lane_kind != KIND_SOF) << 13
+        value |= int(port.lane_busy and port.lane_kind not in (KIND_SOF, KIND_CUT)) << 13
         value |= port.port_error << 14
         value |= (self.uframe & 7) << 16
         value |= (self.frame & 0x7FF) << 19
         return value, mask, count
 
-    def reset_op(self, cut, packet_start=None, background=False):
+    def reset_op(self, cut, packet_start=None, background=False, device_packets=False):
         which, at_byte, hold, phase = cut
         flags = P.RESET_AT_BYTE if packet_start is not None else 0
         when = self.t
@@ -2279,21 +2283,40 @@ class Model:
             self.hold_window = when + hold + phase / 1000.0 + 20.0
         self.emit(P.OP_RESET, which, [int(hold), int(phase), flags, at_byte], duration)
         self.reset_seen = True
-        self.reset_effect(which, when)
+        self.reset_effect(which, when, device_packets)
 
-    def reset_effect(self, which, when):
+    def reset_effect(self, which, when, device_packets=False):
         self.advance(when)
         self.last_release = which
         if which != P.RESET_CORE:
             return
+        going_on = {}
         for port in self.ports:
-            if port.lane_busy:
+            if not port.lane_busy:
+                continue
+            item = port.lane_xact.items[-1]
+            if device_packets and item.kind == P.ITEM_D2H and item.start + 2000.0 < when < item.end - 2000.0:
+                going_on[port.index] = port.lane_xact
+            else:
                 self.fail(f"port {port.index + 1}: core reset while its classic bus is busy")
         self.drop_events(lambda e: e[2] in ("lane", "xend", "lost", "runout"))
         for port in self.ports:
             keep = (port.xacts, port.group, port.enabled, port.low_speed, port.suspended, port.ppm)
             port.reset_state()
             port.xacts, port.group, port.enabled, port.low_speed, port.suspended, port.ppm = keep
+
+        # the device sends the packet that ends its transaction to its end, and the lane starts nothing
+        # over it
+        for index, xact in going_on.items():
+            port = self.ports[index]
+            xact.on_end = None
+            port.lane_busy = True
+            port.lane_kind = KIND_CUT
+            port.lane_xact = xact
+            port.lane_free = xact.end + LANE_GAP_BITS * usb.FS_BIT
+            port.lane_unc = xact.unc
+            port.lane_abs = xact.abs_unc
+            self.push_event(xact.end, "xend", (port, xact))
         self.synced = False
         self.frame = 0
         self.uframe = 0
@@ -2310,9 +2333,28 @@ class Model:
         if which is None:
             cmd.fail("reset core or reset utmi")
         self.advance(self.t)
+        if cmd.has("during"):
+            self.wait_device_packet(cmd, which)
         self.reset_op((which, 0, cmd.float("hold", 0.3) * 1000.0, cmd.float("phase", 1.0) * 1000.0),
-                      background=cmd.get("background") == "1")
+                      background=cmd.get("background") == "1", device_packets=cmd.has("during"))
         self.unc = max(self.unc, 100.0)
+
+    def wait_device_packet(self, cmd, which):
+        """Waits until the given byte of the device's packet that ends the named transaction is on the bus."""
+        split = self.splits.get(cmd.get("during"))
+        if split is None or which != P.RESET_CORE:
+            cmd.fail("during= names a transaction, for a core reset")
+        port = self.ports[split.port]
+        xact = self.wait_for_data(split, cmd)
+        position = len(xact.items) - 1
+        item = xact.items[position]
+        if item.kind != P.ITEM_D2H:
+            cmd.fail(f"{split.name} does not end with a device packet")
+        count = cmd.int("bytes")
+        target = item.start + (8 + 8 * count) * bit_time(item.speed == P.SPEED_LOW)
+        self.emit(P.OP_WAITDEV, 0, [port.index, xact.index, position | (count << 8)], max(0.0, target - self.t))
+        self.unc = max(self.unc, xact.abs_unc)
+        self.epoch += 1
 
     # output
 
