@@ -2228,8 +2228,8 @@ class Model:
         self.fail("Reset_TT does not fall inside a packet")
 
     def answer_end(self, xact, position):
-        """End of the lane's wait after a Reset_TT: the device's answer with the J bit of its EOP, or 18 bit
-        times from the SE0-to-J transition of the lane's EOP when no answer follows."""
+        """End of the lane's wait after a Reset_TT, which is the end of the device's answer with the J bit of
+        its EOP, or 18 bit times after the SE0-to-J transition of the lane's EOP when no answer follows."""
         item = xact.items[position]
         if item.kind == P.ITEM_D2H:
             return item.end
