@@ -17,6 +17,10 @@ HANDSHAKE_DELAY_BITS = 4
 MAX_ATTEMPTS = 3
 ENTRY_LIFETIME = 10
 
+# device turnarounds are kept in 1/16 bit, or in these steps when finer, so that 0.05 bit at full speed
+# and one clk_core cycle (1/80 bit) at low speed are both exact
+FINE_STEPS = 1280
+
 # timing estimates and their margins (ns)
 LANE_REACTION = 400.0
 LANE_GAP_BITS = 2.5
@@ -54,6 +58,8 @@ ANSWER_TICK_MARGIN = 1
 KIND_SOF = "sof"
 KIND_NP = "np"
 KIND_PERIODIC = "periodic"
+# a device packet that goes on after a core reset has ended its transaction in the block
+KIND_CUT = "cut"
 
 PID_BY_VALUE = {value: name for name, value in usb.PID_NAMES.items()}
 
@@ -72,6 +78,10 @@ class Response:
         if "@" in text:
             text, delay = text.split("@", 1)
             self.delay = float(delay)
+            steps = self.delay * FINE_STEPS
+            if abs(steps - round(steps)) > 1e-6 or not 0.0 <= steps <= 0xFFFF:
+                raise ScenarioError(f"line {line}: turnaround '{delay}' is not a multiple of 1/{FINE_STEPS} bit "
+                                    "below 51 bit times")
         parts = text.split(":")
         self.kind = parts[0]
         self.length = int(parts[1]) if len(parts) > 1 else 0
@@ -101,6 +111,11 @@ class Item:
         offset = image.add_bytes(self.data)
         word0 = self.kind | (self.speed << 4) | self.pre | (P.ITEM_ABORT if self.abort else 0)
         word3 = int(round(self.delay * 16)) & 0xFFFF
+
+        # a turnaround off the grid of sixteenths is given in finer steps
+        if abs(self.delay * 16 - round(self.delay * 16)) > 1e-6:
+            word0 |= P.ITEM_FINE_TURNAROUND
+            word3 = int(round(self.delay * FINE_STEPS)) & 0xFFFF
         word3 |= (self.errmode & 0xF) << 16
         word3 |= (self.errpos & 0xFFF) << 20
         return [word0, offset, len(self.data), word3]
@@ -521,7 +536,7 @@ class Model:
                     self.retire(port, entry)
                 self.free_ring(port)
         if self.frame_tick and port.runnable():
-            if port.lane_busy and port.lane_kind != KIND_SOF:
+            if port.lane_busy and port.lane_kind not in (KIND_SOF, KIND_CUT):
                 self.fail(f"port {port.index + 1}: the lane is busy at the frame's first tick "
                           f"({time / 1000:.1f} us); the classic SOF would be late")
             port.sof_pending = (self.frame, False)
@@ -975,8 +990,10 @@ class Model:
             return None
         if any(b.active() for b in port.buffers) or port.live_entries():
             return 1
-        if port.lane_busy and port.lane_kind != KIND_SOF:
+        if port.lane_busy and port.lane_kind not in (KIND_SOF, KIND_CUT):
             return 1
+        if port.lane_busy and port.lane_kind == KIND_CUT:
+            return 0
         if port.lane_busy:
             return None
         return 0
@@ -2090,7 +2107,10 @@ class Model:
                 cmd.fail("during= names a transaction")
             port = self.ports[split.port]
             xact = self.wait_for_data(split, cmd)
-            position = max(i for i, item in enumerate(xact.items) if len(item.data) > 8)
+            if cmd.get("packet", "data") == "token":
+                position = next(i for i, item in enumerate(xact.items) if item.kind == P.ITEM_H2D)
+            else:
+                position = max(i for i, item in enumerate(xact.items) if len(item.data) > 8)
             item = xact.items[position]
             count = cmd.int("bytes", 8)
             target = item.start + (8 + 8 * count) * bit_time(item.speed == P.SPEED_LOW)
@@ -2109,7 +2129,7 @@ class Model:
         if request is not None and 1 <= request[1] <= 4:
             kind, number, key, et = request
             port = self.ports[number - 1]
-            running = port.lane_xact if port.lane_busy and port.lane_kind != KIND_SOF else None
+            running = port.lane_xact if port.lane_busy and port.lane_kind not in (KIND_SOF, KIND_CUT) else None
             if port.lane_busy and port.lane_kind == KIND_SOF and kind != "state":
                 cmd.fail("a TT request lies on a classic SOF")
             if kind == "clear":
@@ -2139,10 +2159,10 @@ class Model:
             elif kind == "reset":
                 if running is not None:
                     position = self.packet_in_flight(running, self.t)
-                    item = running.items[position]
                     after = self.after_word(port, running, position)
-                    done_time = item.end + 40 * usb.T_CORE
                     self.truncate_for_reset(port, running, position)
+                    done_time = self.answer_end(running, position) + 40 * usb.T_CORE
+                    flags |= P.ACCEPT_ANSWER_WAIT
                 self.drop_events(lambda e: e[2] in ("xend", "runout") and e[3][0] is port)
                 keep = (port.xacts, port.group, port.enabled, port.low_speed, port.suspended, port.ppm)
                 port.reset_state()
@@ -2219,6 +2239,17 @@ class Model:
                 return position
         self.fail("Reset_TT does not fall inside a packet")
 
+    def answer_end(self, xact, position):
+        """End of the lane's wait after a Reset_TT, which is the end of the device's answer with the J bit of
+        its EOP, or 18 bit times after the SE0-to-J transition of the lane's EOP when no answer follows."""
+        item = xact.items[position]
+        if item.kind == P.ITEM_D2H:
+            return item.end
+        following = xact.items[position + 1] if position + 1 < len(xact.items) else None
+        if following is not None and following.kind == P.ITEM_D2H:
+            return following.end
+        return item.end + (RESPONSE_TIMEOUT_BITS - 1) * bit_time(item.speed == P.SPEED_LOW)
+
     def truncate_for_reset(self, port, xact, position):
         item = xact.items[position]
         rest = xact.items[position + 1:]
@@ -2243,13 +2274,13 @@ class Model:
                 bits |= 1 << buffer.index
         value |= bits << 8
         value |= int(port.stopped) << 12
-        value |= int(port.lane_busy and port.lane_kind != KIND_SOF) << 13
+        value |= int(port.lane_busy and port.lane_kind not in (KIND_SOF, KIND_CUT)) << 13
         value |= port.port_error << 14
         value |= (self.uframe & 7) << 16
         value |= (self.frame & 0x7FF) << 19
         return value, mask, count
 
-    def reset_op(self, cut, packet_start=None, background=False):
+    def reset_op(self, cut, packet_start=None, background=False, device_packets=False):
         which, at_byte, hold, phase = cut
         flags = P.RESET_AT_BYTE if packet_start is not None else 0
         when = self.t
@@ -2264,21 +2295,40 @@ class Model:
             self.hold_window = when + hold + phase / 1000.0 + 20.0
         self.emit(P.OP_RESET, which, [int(hold), int(phase), flags, at_byte], duration)
         self.reset_seen = True
-        self.reset_effect(which, when)
+        self.reset_effect(which, when, device_packets)
 
-    def reset_effect(self, which, when):
+    def reset_effect(self, which, when, device_packets=False):
         self.advance(when)
         self.last_release = which
         if which != P.RESET_CORE:
             return
+        going_on = {}
         for port in self.ports:
-            if port.lane_busy:
+            if not port.lane_busy:
+                continue
+            item = port.lane_xact.items[-1]
+            if device_packets and item.kind == P.ITEM_D2H and item.start + 2000.0 < when < item.end - 2000.0:
+                going_on[port.index] = port.lane_xact
+            else:
                 self.fail(f"port {port.index + 1}: core reset while its classic bus is busy")
         self.drop_events(lambda e: e[2] in ("lane", "xend", "lost", "runout"))
         for port in self.ports:
             keep = (port.xacts, port.group, port.enabled, port.low_speed, port.suspended, port.ppm)
             port.reset_state()
             port.xacts, port.group, port.enabled, port.low_speed, port.suspended, port.ppm = keep
+
+        # the device sends the packet that ends its transaction to its end, and the lane starts nothing
+        # over it
+        for index, xact in going_on.items():
+            port = self.ports[index]
+            xact.on_end = None
+            port.lane_busy = True
+            port.lane_kind = KIND_CUT
+            port.lane_xact = xact
+            port.lane_free = xact.end + LANE_GAP_BITS * usb.FS_BIT
+            port.lane_unc = xact.unc
+            port.lane_abs = xact.abs_unc
+            self.push_event(xact.end, "xend", (port, xact))
         self.synced = False
         self.started = False
         self.frame = 0
@@ -2296,9 +2346,28 @@ class Model:
         if which is None:
             cmd.fail("reset core or reset utmi")
         self.advance(self.t)
+        if cmd.has("during"):
+            self.wait_device_packet(cmd, which)
         self.reset_op((which, 0, cmd.float("hold", 0.3) * 1000.0, cmd.float("phase", 1.0) * 1000.0),
-                      background=cmd.get("background") == "1")
+                      background=cmd.get("background") == "1", device_packets=cmd.has("during"))
         self.unc = max(self.unc, 100.0)
+
+    def wait_device_packet(self, cmd, which):
+        """Waits until the given byte of the device's packet that ends the named transaction is on the bus."""
+        split = self.splits.get(cmd.get("during"))
+        if split is None or which != P.RESET_CORE:
+            cmd.fail("during= names a transaction, for a core reset")
+        port = self.ports[split.port]
+        xact = self.wait_for_data(split, cmd)
+        position = len(xact.items) - 1
+        item = xact.items[position]
+        if item.kind != P.ITEM_D2H:
+            cmd.fail(f"{split.name} does not end with a device packet")
+        count = cmd.int("bytes")
+        target = item.start + (8 + 8 * count) * bit_time(item.speed == P.SPEED_LOW)
+        self.emit(P.OP_WAITDEV, 0, [port.index, xact.index, position | (count << 8)], max(0.0, target - self.t))
+        self.unc = max(self.unc, xact.abs_unc)
+        self.epoch += 1
 
     # output
 
