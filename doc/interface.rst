@@ -801,9 +801,13 @@ in the same clk_core cycle.
 A periodic entry with arrival sequence a may start in microframes a+1 and a+2. An
 entry whose token has not begun on the classic bus by the tick into a+3 finishes as
 late (ERR). The translator must not run a transaction too early or too late
-(reference presentation, slide 31). The lanes start nothing, neither SOF nor
-transaction, until the timer is synchronized and its first microframe-0 tick has
-come. Bulk and control start-splits are taken in the meantime.
+(reference presentation, slide 31). The SOF that synchronizes the timer can fall
+anywhere in the host's frame, so it is not a frame start for the lanes. Their first
+microframe-0 tick is that of the first SOF whose frame number differs from the
+synchronizing SOF's, and until it the lanes start nothing, neither SOF nor
+transaction. Start-splits are taken in the meantime. A periodic entry ages from the
+synchronizing SOF on, so one whose tick into a+3 comes before the lanes' first
+microframe-0 tick finishes as late.
 
 
 Classic bus
@@ -857,7 +861,11 @@ specification, sections 11.14 and 11.17 to 11.21).
 Frame start
    At every microframe-0 tick each enabled, unsuspended port gets a full-speed SOF
    with the frame number, or on a low-speed port a keep-alive (low-speed EOP). A
-   stopped TT still sends them.
+   stopped TT still sends them. A device that still holds the bus at a microframe-0
+   tick (babble) leaves the lane free in two respects until a microframe-0 tick finds
+   the bus idle: whether and when the SOF of a tick that found the bus held goes out,
+   and what the lane drives while the device goes on after its receive has been
+   abandoned.
 
 Order
    SOF or keep-alive first, then the oldest QUEUED periodic entry if it is eligible,
