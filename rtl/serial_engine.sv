@@ -382,7 +382,9 @@ module serial_engine (
 
   // the differential receiver is undefined during SE0, so only SE0 changes count there
   assign line_edge = (in_se0 != last_se0) || (!in_se0 && (in_k != last_k));
-  assign rx_sample = (rx_cycle == (rx_lowspeed ? LS_MIDDLE : FS_MIDDLE));
+
+  // an edge that meets the middle count restarts the bit, so it is not sampled there
+  assign rx_sample = !line_edge && (rx_cycle == (rx_lowspeed ? LS_MIDDLE : FS_MIDDLE));
   assign rx_bit_value = (in_k == rx_prev_k);
   assign rx_active = (rx_phase != RX_IDLE);
 
