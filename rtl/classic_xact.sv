@@ -206,8 +206,12 @@ module classic_xact #(
   assign rx_handshake_ok = !se_rx_error && rx_pid_ok && (rx_bytes == 2'd1);
   assign rx_data_ok = !se_rx_error && data_pid_seen && (rx_bytes == 2'd3) && (crc == CRC16_RESIDUAL) && !babble;
   assign busy = (state != S_IDLE);
-  assign resting = (state == S_REST);
   assign bit_cycles = slow ? 10'd80 : 10'd10;
+
+  // under a flush the rest counts only once the device's answer is over, and its J bit
+  // ends within half a bit of the receiver's last sample
+  assign resting = (state == S_REST) && !answer_window
+                   && !(flush && (se_rx_active || (wait_count[10:0] < {2'b00, bit_cycles[9:1]})));
   assign se_rx_lowspeed = slow;
 
   // one crc network for both directions

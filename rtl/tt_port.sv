@@ -553,7 +553,8 @@ module tt_port #(
   // tt requests
   assign cmd_any = cmd_sof || cmd_keepalive || cmd_periodic || cmd_drop || cmd_nonperiodic || cmd_abandon;
   // the rest after a transaction counts as quiet, because the scheduler waits it out and
-  // starts nothing new while a request is pending
+  // starts nothing new while a request is pending. Under Reset_TT the rest counts only once
+  // the device's answer to the flushed packet has ended or timed out.
   assign lane_quiet = (request_age == 2'd3) && (!xact_busy || xact_resting) && !se_tx_busy && !cmd_any;
 
   always_ff @(posedge clk or negedge rst_n) begin
