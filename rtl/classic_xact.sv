@@ -173,6 +173,7 @@ module classic_xact #(
   logic [7:0]  low_byte;
   logic        babble;
 
+  logic        line_rested;
   logic        line_free;
   logic        data_finished;
   logic        data_available;
@@ -194,7 +195,10 @@ module classic_xact #(
   logic        rx_handshake_ok;
   logic [7:0]  next_data_byte;
 
-  assign line_free = !se_tx_busy && !se_rx_active;
+  // every start needs 2 bit times of idle line at the port's speed, also after a device
+  // packet that the lane did not follow to its end (one cut by a core reset)
+  assign line_rested = (wait_count[10:0] >= (port_lowspeed ? 11'd160 : 11'd20));
+  assign line_free = !se_tx_busy && !se_rx_active && line_rested;
   assign live_open = streaming && follow_open && !follow_lost;
   assign data_finished = (sent == data_length) && !live_open && !follow_lost;
   assign data_available = word_valid && (sent != data_length);
@@ -376,10 +380,12 @@ module classic_xact #(
         ss_rd_en <= 1'b1;
       end
 
+      // idle line count, up to the rest a start needs, for the states that keep no time of their own
+      wait_count <= (wait_count + {16'd0, !line_rested}) & {17{!se_rx_active}};
+
       case (state)
         S_IDLE: begin
           step <= '0;
-          wait_count <= '0;
           answer_window <= 1'b0;
           failed <= 1'b0;
           result_data1 <= 1'b0;
@@ -486,12 +492,11 @@ module classic_xact #(
 
         // idle bit times before our next packet
         S_GAP: begin
-          wait_count <= wait_count + 17'd1;
+          wait_count <= (wait_count + 17'd1) & {17{!se_rx_active}};
           if (flush) begin
             wait_count <= '0;
             state <= S_REST;
           end else if (wait_count[10:0] == (gap_to_ack ? {bit_cycles[8:0], 2'b00} : {bit_cycles, 1'b0})) begin
-            wait_count <= '0;
             state <= gap_to_ack ? S_ACK : S_DATA;
           end
         end
