@@ -835,13 +835,21 @@ specification, sections 11.14 and 11.17 to 11.21).
      - only while more than 1,200 full-speed bit times remain (the last 10% of the
        frame)
    * - token to OUT data
-     - 2 bit times of idle
+     - 2 bit times of idle after the J bit of the token's EOP, so the data packet's
+       SYNC begins 34 clk_core cycles (full speed) or 244 (low speed) after the
+       EOP's SE0-to-J transition
    * - between transactions
-     - 2 bit times of idle
+     - at least 2 bit times of idle after the J bit of the last EOP on the line,
+       the lane's or the device's. The next SYNC begins 43 to 45 clk_core cycles
+       (full speed) or 253 to 255 (low speed) after the SE0-to-J transition of the
+       lane's own EOP, and 44 to 45 (full speed) after that of a device's EOP on the
+       line, ahead of the two receive flops of the port's wrapper
    * - response timeout
      - 18 bit times of idle after the lane's EOP
    * - handshake after received data
-     - 4 bit times after the device's EOP
+     - the ACK's SYNC begins 53 to 54 clk_core cycles (full speed) or 368 to 369
+       (low speed) after the SE0-to-J transition of the device's EOP on the line,
+       ahead of the two receive flops, as the device's clock phase falls
    * - after PRE
      - 4 full-speed bit times of J, with ``ds_lowspeed`` raised, before the
        low-speed packet

@@ -163,3 +163,123 @@ the gates below add up to 171.
      - 1, 1, 4, 2, 1
      - frame budget, microframe and frame counter, request latches and fields, PID
        and SOF frame, answer PID and CRC
+
+Release 1.3
+-----------
+
+Release 1.3 mends six faults of release 1.2's RTL (commit 53d8bac), found in the lanes
+and in the periodic timing, and changes nothing else. Each was shown with the
+transceiver wrapper's two receive flops in front of ``ds_rx_*``, which the testbench
+now models for every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - commit
+     - change
+     - fault
+   * - 8521c67
+     - ``serial_engine`` takes no receive sample in a cycle with a line edge.
+     - A device answer whose SYNC began exactly half a bit off the sampling grid (2.5
+       bit times after the lane's EOP) was sampled twice in its first K bit, so the
+       SYNC ended a bit early and the packet was dropped. The lane timed out and
+       sent the IN again, and a periodic IN ended in ERR. One clk_core phase in ten
+       was lost this way.
+   * - 97d820a
+     - Under Reset_TT the lane counts as quiet only when no answer window is open,
+       the receiver is idle and half a bit time has passed since its last sample.
+     - ``hc_ttreq_done`` came 15 clk_core cycles (full speed) or 85 (low speed)
+       after the lane's packet, while the device's answer was still due or on the
+       line.
+   * - 5f721d5
+     - Every start of the lane (token, PRE, SOF, keep-alive, data, handshake)
+       waits for 2 bit times of idle line, counted from the receiver's last activity.
+     - After a core reset in the middle of a device's packet, the lane's SOF began
+       11 clk_core cycles after the SE0-to-J transition of that packet's EOP.
+   * - 6f7f8b3
+     - ``periodic_table`` answers ERR for an entry still queued from the tick into
+       a+3 on, and clocks the entry once more in the cycle after a take.
+     - An entry that turned late while the lane was busy answered NYET until the
+       lane dropped it, which could be over 1,000 cycles after the tick.
+   * - a6dcaa3
+     - ``port_scheduler`` issues a due SOF or keep-alive before the drop of a late
+       entry.
+     - Each late entry dropped at a microframe-0 tick delayed that port's SOF by
+       about 32 clk_core cycles (170 for a low-speed entry).
+   * - 2506e20
+     - ``uframe_timer`` holds one more flop, set by the first SOF whose frame number
+       differs from the one held, and the lanes' synchronized flag follows it. The
+       scheduler sets its SOF request only with that flag.
+     - The SOF that synchronized the timer after power-up or a core reset counted as
+       a frame start. Every enabled port sent a classic SOF in the middle of the
+       host's frame, and a bulk transaction started there could run over the next
+       microframe-0 tick.
+
+Each fault has a check or part in the testbench. Every run below was made in the
+simulator with the testbench and images of the merged tree (commit ac38a75), once
+with the RTL of 53d8bac, once with each mend alone reverted from the merged RTL, and
+once with the merged RTL, on which all twelve runs pass. The reverted runs fail only
+on their own fault's checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - fault
+     - test
+     - first failure with the mend reverted
+   * - 1
+     - ``low_speed``, part 2: device answers from 2 to 7.5 bit times in steps of
+       0.05 bit time at full speed and down to one clk_core cycle at low speed, bulk,
+       control and interrupt IN
+     - ``port 4: expected lane full [1] d2 , got full [3] 69 a9 db`` (the lane sends
+       the IN again instead of its ACK)
+   * - 2
+     - a check in every run that Reset_TT neither clears the port nor raises
+       ``hc_ttreq_done`` before the answer has ended or timed out, and raises it within
+       64 cycles of that point; ``reset_core``, part 2
+     - ``port 1: hc_ttreq_done of Reset_TT comes 1633.3 ns before the device's answer
+       has ended or timed out``; ``tt_requests``, ``port_sweep`` and
+       ``protocol_cases`` fail the same check
+   * - 3
+     - a check in every run that each packet the lane starts comes at least 2 bit
+       times after the SE0-to-J transition of the last EOP on the line;
+       ``reset_core``, part 3
+     - ``port 1: lane starts a packet 11.0 clk_core cycles after the SE0-to-J
+       transition of the device's EOP, under 20``
+   * - 4
+     - ``tt_requests``, part 2: complete-splits of entries that turn late behind a
+       372-byte isochronous IN, at full and low speed, IN and OUT
+     - ``answer NYET[1] 96 , expected ERR[1] 3c``
+   * - 5
+     - a check in every run that each enabled port starts its SOF or keep-alive
+       within 24 clk_core cycles of the end of the host's SOF; ``tt_requests``,
+       part 2, with 2, 4 and 6 late entries at a frame start
+     - ``port 1: SOF or keep-alive starts 76 clk_core cycles after the frame start,
+       not within 24``
+   * - 6
+     - a check in every run that no port is driven from a core reset to the first
+       frame start; ``reset_core``, part 1, with core resets of 1 to 20 cycles in
+       microframes 2 to 5
+     - ``ds_tx_oe is 1111 before the first frame start after a core reset``; also
+       ``reset_utmi``
+
+With the RTL of 53d8bac, six runs fail: ``low_speed``, ``reset_core``, ``reset_utmi``,
+``tt_requests``, ``port_sweep`` and ``protocol_cases``. The existing parts of every run
+now give a first SOF that only synchronizes the timer, with the ports disabled, so
+they keep their classic traffic.
+
+Found with the mends and not changed, because no fault of release 1.3 calls for it:
+
+- A periodic start decided in the last three cycles before the tick into a+3 puts its
+  token on the bus just after that tick. Its entry answers ERR for up to four cycles
+  and then NYET or its data.
+- A Reset_TT whose lane clear falls between a microframe-0 tick and that tick's SOF,
+  while the SOF waits for a busy lane, cancels the SOF of that frame on its port.
+- A late entry stays in the table until the lane drops it, and counts in
+  ``hc_tt_busy`` and Get_TT_State until then.
+- After a core reset, the receiver needs a J and then a K sample to see a packet
+  already in progress. A device run of up to 7 bits without a transition could let
+  the 2 bit times of idle run out first. The lanes start nothing until the first
+  frame start, so no case reaches this.
