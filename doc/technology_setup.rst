@@ -403,42 +403,47 @@ The runs before the two-pass detailed route are not part of the basis. Among the
 ``flow_r12`` read +0.591 ns routed before the ECO against +0.766 ns at global route
 (the run record *flow_r12: the RTL after the second review, to GDS*).
 
-The margins were derived again for release 1.2, with ``flow_r27`` (the layout of
-release 1.1) and ``flow_r29`` (the first layout of the gated RTL) added to the basis.
-On ``flow_r27`` the clock tree lost 0.109 ns against its margin of 0.100 ns, and on
-``flow_r29`` placement lost 0.063 ns against its 0.050 ns, where the gates' enable
-paths first meet the gates' earlier clock.
+The margins handed over are those of release 1.3. Release 1.2's margins were judged
+unchanged on ``flow_r32``, the first layout of release 1.3's RTL and the first layout
+outside their basis (``flow_r30``, release 1.2's layout, repeats the figures of
+``flow_r29``). The clock tree missed: it lost 0.326 ns against its margin of 0.150 ns.
+The stage after the tree predicted +1.060 ns, on the SRAM read paths, while the routed
+block read +0.734 ns on the answer path from port 2's periodic table to the
+complete-split matcher, a net that crosses the die and that the tree's wire estimate
+reads short. The other three stages held. Every layout judged before against the
+margins of its day also missed at one stage, the clock tree on ``flow_r23`` and
+``flow_r27`` and placement on ``flow_r29``.
 
-.. list-table:: Margins before and after release 1.2's basis
+The margins were then derived again with ``flow_r32`` added to the basis, which raised
+the clock tree's margin to 0.350 ns and left the others as they were. These margins
+have not been judged on a layout outside their basis. The layout of release 1.3,
+rebuilt with them, has its stages' figures in ``runs/stage_margins.csv``, but it is
+inside the basis and says nothing about them.
+
+.. list-table:: Margins handed over, and release 1.2's judged on flow_r32
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 22 20 26 32
 
    * - stage
-     - release 1.1
-     - release 1.2
+     - margin
      - largest loss, run
+     - release 1.2's margin and the loss on ``flow_r32``
    * - synthesis
      - 0.050 ns
-     - 0.050 ns
      - -1.390 ns, ``flow_r29``
+     - 0.050 ns, -1.461 ns
    * - placement
-     - 0.050 ns
      - 0.100 ns
      - 0.063 ns, ``flow_r29``
+     - 0.100 ns, -0.694 ns
    * - clock tree
-     - 0.100 ns
-     - 0.150 ns
-     - 0.109 ns, ``flow_r27``
+     - 0.350 ns
+     - 0.326 ns, ``flow_r32``
+     - 0.150 ns, 0.326 ns, missed
    * - global route
      - 0.050 ns
-     - 0.050 ns
      - -0.158 ns, ``flow_r23``
-
-These margins have not yet been judged on a layout outside their basis. The layout of
-release 1.2, ``flow_r30``, repeats the figures of ``flow_r29`` at every stage
-(``runs/stage_margins.csv``), so its pass says nothing about them. Each layout that was
-judged before against the margins of its day missed at one stage: the clock tree on
-``flow_r23`` and ``flow_r27``, and placement on ``flow_r29``.
+     - 0.050 ns, -0.429 ns
 
 
 Timing of shift in the flow

@@ -71,3 +71,7 @@ flow_r31,synthesis,-0.402,0.050,0.988,0.988,-1.390,-1.390,yes,no
 flow_r31,placement,1.051,0.100,0.988,0.988,0.063,0.063,yes,no
 flow_r31,clock_tree,1.054,0.150,0.988,0.988,0.066,0.066,yes,no
 flow_r31,global_route,0.561,0.050,0.988,0.988,-0.427,-0.427,yes,no
+flow_r32,synthesis,-0.727,0.050,0.734,0.734,-1.461,-1.461,yes,no
+flow_r32,placement,0.040,0.100,0.734,0.734,-0.694,-0.694,yes,no
+flow_r32,clock_tree,1.060,0.150,0.734,0.734,0.326,0.326,no,no
+flow_r32,global_route,0.305,0.050,0.734,0.734,-0.429,-0.429,yes,no

@@ -558,7 +558,7 @@ def layer_rc_tcl(rc, spread, fitted, run):
 # flow recorded from it to the routed, extracted block before the ECO, rounded up to a step; the
 # runs are named, so that later rows of the record are judged against the margins and move nothing
 MARGIN_RECORD = ROOT / "runs" / "stage_margins.csv"
-MARGIN_RUNS = ["flow_r13", "flow_r14", "flow_r15", "flow_r21", "flow_r23", "flow_r27", "flow_r29"]
+MARGIN_RUNS = ["flow_r13", "flow_r14", "flow_r15", "flow_r21", "flow_r23", "flow_r27", "flow_r29", "flow_r32"]
 MARGIN_STEP = 0.05
 MARGINS = [
     ("synthesis", "wires by fan-out only and no placement; the margin is also the late derate that synthesis adds"),
