@@ -85,7 +85,15 @@ def read_def(path):
         regions[found.group(1)] = tuple(int(value) / scale for value in found.groups()[1:])
     if not components or not rows:
         raise InputError(f"{path}: no components or rows")
-    return components, rows, blockages, regions
+    pins = []
+    for statement in section("PINS"):
+        if "+ USE SIGNAL" not in statement:
+            continue
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        if not place:
+            raise InputError(f"unplaced pin in {statement.split()[1]}")
+        pins.append((int(place.group(1)) / scale, int(place.group(2)) / scale))
+    return components, rows, blockages, regions, pins
 
 
 class Floor:
@@ -233,7 +241,7 @@ def main():
         for name in args.base_cells + args.dense_cells + [args.tie_cell]:
             if name not in masters:
                 raise InputError(f"no LEF gives {name}")
-        components, row_spans, blockages, regions = read_def(args.def_file)
+        components, row_spans, blockages, regions, pins = read_def(args.def_file)
     except (InputError, OSError, AttributeError) as error:
         print(f"spare plan: cannot run: {error}", file=sys.stderr)
         return 2
@@ -284,6 +292,14 @@ def main():
             cells[index] = reachable[0] if reachable else sides[0][1]
     core = (min(r[1] for r in row_spans), min(r[0] for r in row_spans),
             max(r[2] for r in row_spans), max(r[0] for r in row_spans) + ROW_HEIGHT)
+
+    # the buffers of the ports are moved beside their pins after this plan, so each signal pin,
+    # taken to the core's edge, must be within reach as well
+    if pins:
+        edge = np.array(pins)
+        edge[:, 0] = np.clip(edge[:, 0], core[0], core[2])
+        edge[:, 1] = np.clip(edge[:, 1], core[1], core[3])
+        cells = np.vstack([cells, edge])
 
     # the widest group sets the footprint
     def inputs(name):
