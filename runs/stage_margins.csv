@@ -75,3 +75,7 @@ flow_r32,synthesis,-0.727,0.050,0.734,0.734,-1.461,-1.461,yes,no
 flow_r32,placement,0.040,0.100,0.734,0.734,-0.694,-0.694,yes,no
 flow_r32,clock_tree,1.060,0.150,0.734,0.734,0.326,0.326,no,no
 flow_r32,global_route,0.305,0.050,0.734,0.734,-0.429,-0.429,yes,no
+flow_r33,synthesis,-0.727,0.050,0.878,0.878,-1.605,-1.605,yes,no
+flow_r33,placement,0.040,0.100,0.878,0.878,-0.838,-0.838,yes,no
+flow_r33,clock_tree,1.060,0.350,0.878,0.878,0.182,0.182,yes,no
+flow_r33,global_route,0.691,0.050,0.878,0.878,-0.187,-0.187,yes,no
