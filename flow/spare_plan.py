@@ -22,6 +22,7 @@ GROUP_ROWS = 3
 COLUMNS = range(8, 15)
 ROWS = range(4, 8)
 SEARCH = 200.0
+BORDER_STEP = 10.0
 OFFSETS = sorted((abs(dx) + abs(dy), dx, dy)
                  for dx in np.arange(-SEARCH, SEARCH + 0.1, 10 * SITE)
                  for dy in np.arange(-SEARCH, SEARCH + 0.1, ROW_HEIGHT)
@@ -85,15 +86,7 @@ def read_def(path):
         regions[found.group(1)] = tuple(int(value) / scale for value in found.groups()[1:])
     if not components or not rows:
         raise InputError(f"{path}: no components or rows")
-    pins = []
-    for statement in section("PINS"):
-        if "+ USE SIGNAL" not in statement:
-            continue
-        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
-        if not place:
-            raise InputError(f"unplaced pin in {statement.split()[1]}")
-        pins.append((int(place.group(1)) / scale, int(place.group(2)) / scale))
-    return components, rows, blockages, regions, pins
+    return components, rows, blockages, regions
 
 
 class Floor:
@@ -241,7 +234,7 @@ def main():
         for name in args.base_cells + args.dense_cells + [args.tie_cell]:
             if name not in masters:
                 raise InputError(f"no LEF gives {name}")
-        components, row_spans, blockages, regions, pins = read_def(args.def_file)
+        components, row_spans, blockages, regions = read_def(args.def_file)
     except (InputError, OSError, AttributeError) as error:
         print(f"spare plan: cannot run: {error}", file=sys.stderr)
         return 2
@@ -293,13 +286,17 @@ def main():
     core = (min(r[1] for r in row_spans), min(r[0] for r in row_spans),
             max(r[2] for r in row_spans), max(r[0] for r in row_spans) + ROW_HEIGHT)
 
-    # the buffers of the ports are moved beside their pins after this plan, so each signal pin,
-    # taken to the core's edge, must be within reach as well
-    if pins:
-        edge = np.array(pins)
-        edge[:, 0] = np.clip(edge[:, 0], core[0], core[2])
-        edge[:, 1] = np.clip(edge[:, 1], core[1], core[3])
-        cells = np.vstack([cells, edge])
+    # the ports' buffers, inserted after this plan, are kept out of the fenced regions and land on
+    # their borders, so the borders inside the core must be within reach as well
+    border = []
+    for x1, y1, x2, y2 in regions.values():
+        for y in np.arange(max(y1, core[1]), min(y2, core[3]), BORDER_STEP):
+            border += [(x, y) for x in (x1 - BORDER_STEP, x2 + BORDER_STEP) if core[0] <= x <= core[2]]
+        for x in np.arange(max(x1, core[0]), min(x2, core[2]), BORDER_STEP):
+            border += [(x, y) for y in (y1 - BORDER_STEP, y2 + BORDER_STEP) if core[1] <= y <= core[3]]
+    border = [point for point in border if on_row(*point)]
+    if border:
+        cells = np.vstack([cells, np.array(border)])
 
     # the widest group sets the footprint
     def inputs(name):
