@@ -102,6 +102,59 @@ ended with:
 
   rtl equivalence fails on the gate that misses a load, as it must
 
+Release 1.3: the gates against open gates
+-----------------------------------------
+
+Release 1.3 changes function, so its RTL no longer equals release 1.1's, and ``make
+rtl-equivalence`` now proves the clock gates against the working tree's own RTL. The
+reference is that RTL with each ``clock_gate`` replaced by one that passes every edge
+(``checks/clock_gates_open.sv``), so that every register loads on its own condition
+alone. The netlist, with each gate read as the enable of its flops, must equal that
+reference, which holds only if each gate is enabled whenever one of its registers
+loads. The gates whose registers have no load condition of their own load by the gate
+alone (the FIFO words and pointers, the periodic tables' banks and keys, the TT state
+registers of ``hub_sideband`` and ``tt_request``): ``RTL_GATES_KEPT`` keeps these 78 as
+cells in the reference, so they are the same on both sides. The proof against the
+netlist's own RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - run
+     - candidate and job
+     - result
+   * - ``rtl_eq_r4``
+     - ``make rtl-equivalence``, RTL of release 1.2 (commit 1cc6c50)
+     - both equivalent, 45 s with synthesis
+   * - ``rtl_eq_r5``
+     - ``make rtl-equivalence``, RTL of release 1.3 (commit ac38a75)
+     - both equivalent, 66 s with synthesis
+   * - ``rtl_eq_bad_r3``
+     - ``make rtl-equivalence-bad``: the microframe timer's count gate misses every SOF after the first
+     - own RTL equivalent; against open gates no answer, the search for a relation out of its share at 2,395 s
+   * - ``rtl_eq_t8``
+     - ``tx_composer``'s gate misses the answer PID
+     - own RTL equivalent; against open gates stopped with no answer after 1,600 s
+   * - ``rtl_eq_t9``
+     - ``packet_rx``'s gate misses the PID of half the packets
+     - own RTL equivalent; against open gates stopped with no answer after 1,380 s
+   * - ``rtl_eq_t10``
+     - ``tt_request``'s latch gate misses the end of a setup
+     - own RTL equivalent; against open gates no answer, out of its share at 2,333 s
+   * - ``rtl_eq_t11``
+     - ``split_handler``'s gate misses the SPLIT token's bytes
+     - own RTL equivalent; against open gates stopped with no answer after 1,140 s
+
+Each candidate of ``rtl_eq_t8`` to ``rtl_eq_t11`` was run through the same target
+with one file patched, as ``make rtl-equivalence-bad`` does. None ended with a
+difference. The target fails on each, because only a proof passes, but
+``make rtl-equivalence-bad`` requires a difference, and it fails on ``rtl_eq_bad_r3``.
+Every observable effect of these misses needs at least two host packets through the
+receive FIFO, and since release 1.3 the lanes start nothing before a second SOF with a
+new frame number. Release 1.2's bad case, whose difference needed one SOF, was found
+in 605 s.
+
 What is not covered
 -------------------
 
