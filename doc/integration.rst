@@ -101,12 +101,12 @@ What the models leave out
   ``shift``, since case analysis holds them. The resets carry recovery checks
   against both clocks, but not the block's own one-period bound on them. In
   ``shift``, ``scan_en`` is bounded into the ``clk_core`` flops in the same way, and
-  the slow model gives it 0.18 ns more setup slack than the flat block on ``flow_r30``, because it
+  the slow model gives it 0.32 ns more setup slack than the flat block on ``flow_r35``, because it
   credits the capture clock's latency (run record ``handoff``).
 - No internal path of the block is in the models.
 - Power comes from one workload, the bench run ``workload`` with all four classic
   buses busy, on the final netlist at the typical corner and without glitches
-  (23.4 mW in run ``signoff_r21``). The eight SRAMs drew 0.0045 mW together in that
+  (23.0 mW in run ``signoff_r24``). The eight SRAMs drew 0.0045 mW together in that
   workload (run ``signoff_full2``), while one write on every clk_core cycle would
   cost each of them 2.8 mW (23.5 pJ a write in the typical Liberty).
 
@@ -262,7 +262,7 @@ no net. No fill stands in the notch or within 5 um of the L's outline, notch edg
 included, and only Metal5 fill covers the SRAMs. The GDS also carries the L as one
 polygon on layer 189/0, over which the kit's density deck measures.
 
-.. list-table:: Fill of layout ``flow_r30`` (fill check, and the density run of ``signoff_r21``)
+.. list-table:: Fill of layout ``flow_r35`` (fill check, and the density run of ``signoff_r24``)
    :header-rows: 1
 
    * - layer
@@ -278,33 +278,33 @@ polygon on layer 189/0, over which the kit's density deck measures.
    * - GatPoly
      - none
      - 0
-     - 23.4%
+     - 23.3%
      - no windowed rule
    * - Metal1
-     - 51,063
-     - 15.2
-     - 42.5%
+     - 50,251
+     - 14.9
+     - 42.3%
      - 31.9%
    * - Metal2
-     - 83,525
-     - 26.7
-     - 41.4%
-     - 33.9%
-   * - Metal3
-     - 59,899
-     - 20.6
-     - 40.1%
-     - 30.7%
-   * - Metal4
-     - 58,208
+     - 82,882
      - 26.4
-     - 42.9%
-     - 32.8%
+     - 41.2%
+     - 33.6%
+   * - Metal3
+     - 59,685
+     - 20.6
+     - 40.2%
+     - 30.2%
+   * - Metal4
+     - 57,215
+     - 25.9
+     - 42.6%
+     - 32.0%
    * - Metal5
-     - 78,897
-     - 41.1
-     - 50.9%
-     - 35.7%
+     - 78,058
+     - 40.7
+     - 50.8%
+     - 34.5%
    * - TopMetal1
      - 11,068
      - 33.6
@@ -447,6 +447,10 @@ drop down to the feed points, the TopVia2 cuts included.
    * - ``signoff_r21``, release 1.2
      - ``flow_r30``
      - 0.043% (0.52 mV)
+     - 3% (36 mV) on each rail
+   * - ``signoff_r24``, release 1.3
+     - ``flow_r35``
+     - 0.045% (0.55 mV)
      - 3% (36 mV) on each rail
 
 
@@ -670,34 +674,41 @@ in 1.3% of the cycles on average.
 
 .. list-table:: Power of the workload by kind, typical corner
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 34 22 22 22
 
    * - kind
      - release 1.1 (``signoff_r20``)
      - release 1.2 (``signoff_r21``)
+     - release 1.3 (``signoff_r24``)
    * - clock pins of the flops
      - 24.03 mW
      - 13.72 mW
+     - 13.74 mW
    * - clock tree buffers
      - 10.70 mW
      - 8.32 mW
+     - 7.92 mW
    * - clock gates
      - 0.14 mW
+     - 0.47 mW
      - 0.47 mW
    * - flop data, logic, SRAMs and leakage
      - 0.91 mW
      - 0.85 mW
+     - 0.86 mW
    * - total
      - 35.78 mW
      - 23.37 mW
+     - 22.99 mW
 
 The split comes from ``make power-report`` on each run's power table and activity. In
 ``shift`` every gate is open, because ``scan_en`` drives each gate's test enable, so
-the chains shift with every flop clocked. At 25 MHz the clock pins of all 8,352 flops
+the chains shift with every flop clocked. At 25 MHz the clock pins of all 8,357 flops
 take about 8.2 mW at the typical corner (39.2 fJ a cycle each), which the chip's test
 power budget must allow for together with the tree. The gated subtrees lengthen the
-``clk_core`` tree, and the clock arrival at the slow corner rose from 1.541 ns to
-1.792 ns. The timing models carry the new arrival in their port arcs.
+``clk_core`` tree, and the clock arrival at the slow corner rose from 1.541 ns in
+release 1.1 to 1.792 ns in release 1.2, and is 1.841 ns in release 1.3. The timing models
+carry the arrival in their port arcs.
 
 
 Scan
@@ -746,7 +757,7 @@ in no scan chain and on no clock tree.
 A base group holds eight cells, and a dense group, placed where 700 or more logic
 cells are nearer to it than to any other group, holds twelve.
 
-.. list-table:: Spare cells of layout ``flow_r30``
+.. list-table:: Spare cells of layout ``flow_r35``
    :header-rows: 1
 
    * - cell
@@ -756,63 +767,64 @@ cells are nearer to it than to any other group, holds twelve.
    * - ``sg13g2_inv_1``
      - 2
      - 2
-     - 160
+     - 158
    * - ``sg13g2_buf_2``
      - 1
      - 1
-     - 80
+     - 79
    * - ``sg13g2_buf_4``
      -
      - 1
-     - 26
+     - 28
    * - ``sg13g2_nand2_1``
      - 1
      - 2
-     - 106
+     - 107
    * - ``sg13g2_nor2_1``
      - 1
      - 2
-     - 106
+     - 107
    * - ``sg13g2_a21o_1`` (AND-OR)
      - 1
      - 1
-     - 80
+     - 79
    * - ``sg13g2_a22oi_1`` (AND-OR-invert)
      -
      - 1
-     - 26
+     - 28
    * - ``sg13g2_mux2_1``
      - 1
      - 1
-     - 80
+     - 79
    * - ``sg13g2_dfrbp_1`` (flop with reset)
      - 1
      - 1
-     - 80
+     - 79
    * - ``sg13g2_tielo``
      - 2
      - 4
-     - 212
+     - 214
 
-The 744 gates and flops are 1.99% of the 37,387 logic cells, and 956 instances in
-all with the ties. Seventy-one groups stand on a lattice over the core rows of both
-arms, 308 um by 231 um, moved off the SRAMs and their halos, and only where a logic
-cell needs them. Nine more stand at the densest flops of the four serial engines
+The 744 gates and flops are 1.95% of the 38,119 logic cells, and 958 instances in
+all with the ties. Seventy groups stand on a lattice over the core rows of both arms,
+308 um by 231 um, moved off the SRAMs and their halos, and only where a logic cell, or
+the border of a fenced region, needs them. The ports' buffers are kept out of the
+serial engines' regions and stand on their borders. Nine more stand at the densest flops of the four serial engines
 along the south edge, of the four port schedulers with their frame budget counters,
 and of the complete-split matcher. A fix of a few gates and a flop reaches a group
 from any logic cell within the Manhattan distance below, measured between cell
 centres and the group's centre on the routed block.
 
-.. list-table:: Reach of the spare groups, layout ``flow_r30`` (``make spare-reach``)
+.. list-table:: Reach of the spare groups, layout ``flow_r35`` (``make spare-reach``)
    :header-rows: 1
 
    * - median
      - 95th percentile
      - largest
      - limit
-   * - 87.6 um
+   * - 87.4 um
      - 128.6 um
-     - 138.7 um
+     - 139.1 um
      - 150 um
 
 The distance ignores obstacles, so a fix that routes round an SRAM is longer.
@@ -882,13 +894,13 @@ the Specification, so neither names a run.
      - kind
      - run
    * - static drop at the rule's feed points
-     - 0.043% (0.52 mV)
+     - 0.045% (0.55 mV)
      - measured
-     - ``signoff_r21``
+     - ``signoff_r24``
    * - power of the workload
-     - 23.4 mW
+     - 23.0 mW
      - measured
-     - ``signoff_r21``
+     - ``signoff_r24``
    * - static drop at the rule's worst offset
      - 1.03 mV on VDD, 0.85 mV on VSS
      - measured
@@ -928,31 +940,31 @@ the Specification, so neither names a run.
    * - pin centres and core rows
      - pin table, Outline, Keep-outs
      - measured
-     - ``flow_r30``
+     - ``flow_r35``
    * - scan chain lengths
      - chain table
      - measured
-     - ``flow_r30``
+     - ``flow_r35``
    * - fill shapes and windowed coverage inside the L
      - Fill and density
      - measured
-     - ``make fill-check`` on ``flow_r30``
+     - ``make fill-check`` on ``flow_r35``
    * - global densities over the L
      - Fill and density
      - measured
-     - density run of ``signoff_r21``
+     - density run of ``signoff_r24``
    * - spare counts and reach
      - Spare cells
      - measured
-     - ``flow_r30``
+     - ``flow_r35``
    * - power by kind, gates and their open share
      - Clock gating and power
      - measured
-     - ``signoff_r21`` (``make power-report``)
+     - ``signoff_r24`` (``make power-report``)
    * - fill's bound on timing
-     - +0.30 ns of setup and +0.036 ns of hold left
+     - +0.030 ns of setup and +0.037 ns of hold left
      - estimate, fill tied to ground
-     - ``signoff_r21`` (``make fill-bound``)
+     - ``signoff_r24`` (``make fill-bound``)
    * - SRAM clearance to the notch
      - 10.81 um and 10.19 um
      - derived from the floorplan script

@@ -671,40 +671,31 @@ Correlation on the released layout
 
 The method and every earlier run are in the run record *Correlation of the estimates
 with the routed block*, and the targets in the specification's Flow set-up section.
-The figures below are those of layout ``flow_r27``, which release 1.1 was built
-from, as its record run ``signoff_r19`` measured them (``runs/rc_correlation.csv``
+The figures below are those of layout ``flow_r35``, which release 1.3 was built
+from, as its record run ``signoff_r24`` measured them (``runs/rc_correlation.csv``
 and ``runs/stage_margins.csv``). The extraction is that of the block without its
 fill (Fill).
 
-.. list-table:: Correlation of flow_r27
+.. list-table:: Correlation of flow_r35
    :header-rows: 1
    :widths: 46 38 16
 
    * - figure
-     - ``flow_r27``
+     - ``flow_r35``
      - verdict
-   * - mean capacitance error, 7,780 nets over 100 um
-     - -1.1%
+   * - mean capacitance error, 8,374 nets over 100 um
+     - -1.7%
      - met
    * - nets within 20% of extraction
-     - 96.4%
+     - 96.5%
      - met
    * - routed slack against the global-route prediction less its margin
-     - +0.932 ns before the ECO, which found nothing to repair, against at least
-       +0.560 ns (+0.610 ns less 0.050 ns)
+     - +0.875 ns before the ECO, which found nothing to repair, against at least
+       +0.711 ns (+0.761 ns less 0.050 ns)
      - met
    * - largest stage loss against its margin
-     - clock tree, 0.109 ns against 0.100 ns
-     - over
-
-The clock tree's loss on ``flow_r27`` is 9 ps over its margin. The margins were not
-derived again from this run for release 1.1. Taken into their basis, it would give
-the clock tree 0.150 ns.
-
-On ``flow_r23`` the clock tree lost 0.093 ns, the largest loss of the record, against
-the 0.050 ns that the margins gave it then. The margins took that run into their
-basis and give the clock tree 0.100 ns, and the wider margin changed the repair
-after the tree and the layout that followed.
+     - clock tree, 0.196 ns against 0.350 ns
+     - within
 
 The estimates are weakest on nets that cross the SRAM rows. On ``rc_r5`` the worst net
 crosses the north lower row, which the global route passes round its east end while

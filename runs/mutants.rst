@@ -233,3 +233,14 @@ answered by reasoning only, and the new ones need a bench change in the lock.
        end-of-frame cut-off by two full-speed bit times. A transaction shows it only
        when it starts within those two bit times of the cut-off, and no bench run
        showed a difference. By reading only.
+
+Release 1.3
+-----------
+
+The record run ``signoff_r24`` on release 1.3's RTL and testbench drew the same
+survivors as release 1.2: 9, 19, 23 and 33 of the default draw (26 of 30 caught, 4
+proved equivalent) and 103 and 106 of the control draw (18 of 20 caught, 1 proved
+equivalent, 107 and 108 set aside by rule and drawn again). Their lines and the
+reasoning above still hold, since none of the six mends touches them. Mutant 33 is
+no longer held back by a locked testbench, but no run was added for it in release 1.3.
+The mutants took 2,429 s of the run on 11 cores.

@@ -85,3 +85,9 @@ flow_r30,gated RTL to GDS with margins derived again and shift timed,0.988,0.000
 signoff_r21,record sign-off of flow_r30,1.027,,0.068,0,0,1614262
 signoff_r22,release sign-off of flow_r31 (same DEF as flow_r30),1.027,,0.068,0,0,1614262
 drc_extra_r30,extra DRC rules on flow_r30 (filled GDS),,,,,0,
+flow_r32,release 1.3 RTL to GDS with release 1.2's margins,0.734,0.000,0.045,0,0,
+flow_r33,release 1.3 RTL with the margins derived again from flow_r32,0.878,0.000,0.035,0,0,
+signoff_r23,record sign-off of flow_r33; spare reach and fill bound failed,0.905,,0.032,0,0,
+flow_r34,spare plan with the signal pins; same DEF as flow_r33,0.878,0.000,0.035,0,0,
+flow_r35,spare plan reaching the fenced regions' borders (layout of release 1.3),0.875,0.000,0.069,0,0,1616769
+signoff_r24,record sign-off of flow_r35,0.848,,0.064,0,0,1616769
