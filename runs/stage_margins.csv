@@ -79,3 +79,7 @@ flow_r33,synthesis,-0.727,0.050,0.878,0.878,-1.605,-1.605,yes,no
 flow_r33,placement,0.040,0.100,0.878,0.878,-0.838,-0.838,yes,no
 flow_r33,clock_tree,1.060,0.350,0.878,0.878,0.182,0.182,yes,no
 flow_r33,global_route,0.691,0.050,0.878,0.878,-0.187,-0.187,yes,no
+flow_r35,synthesis,-0.727,0.050,0.875,0.875,-1.602,-1.602,yes,no
+flow_r35,placement,-0.005,0.100,0.875,0.875,-0.880,-0.880,yes,no
+flow_r35,clock_tree,1.071,0.350,0.875,0.875,0.196,0.196,yes,no
+flow_r35,global_route,0.761,0.050,0.875,0.875,-0.114,-0.114,yes,no
