@@ -630,8 +630,12 @@ possibly of zero length. The lookup takes the oldest live entry with the key.
      - answer
    * - a complete-split again in the microframe of the last answer
      - the same answer again
-   * - QUEUED or RUNNING, with no servable segment left to serve
+   * - QUEUED before the tick into a+3, or RUNNING, with no servable segment left
+       to serve
      - NYET
+   * - QUEUED from the tick into a+3 on (late, whether or not the lane has dropped
+       it yet)
+     - ERR
    * - IN finished with data, and a segment not yet served has aged
      - ERR
    * - IN with a servable segment not yet served, which is not the last or whose
@@ -854,8 +858,8 @@ specification, sections 11.14 and 11.17 to 11.21).
      - 4 full-speed bit times of J, with ``ds_lowspeed`` raised, before the
        low-speed packet
    * - receive sampling
-     - 5 clk_core cycles after each edge at full speed, 40 at low speed, and no
-       sampling while the lane transmits
+     - 5 clk_core cycles after each edge at full speed, 40 at low speed, never in
+       the cycle of an edge, and no sampling while the lane transmits
    * - babble limit
      - 64 bytes for bulk, control and interrupt, 1,023 bytes for isochronous, and
        the 96 words of a results slot
