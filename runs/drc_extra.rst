@@ -35,6 +35,21 @@ with no marker. The run took 85 minutes, beside the record and release runs, and
 ``extra0`` alone took 71 of them. The density rules run in the density configuration
 of ``make signoff`` (``runs/signoff_r19.rst``).
 
+Release 1.3
+-----------
+
+Run ``drc_extra_r35`` took the filled GDS of ``flow_r35``, the layout of the record run
+``signoff_r24``, whose DEF is the same file as that of ``flow_r36`` (the release run
+``signoff_r25``)::
+
+  PASS  drc          3 of 3 items passed, 4492 s
+          note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
+          note: density was not checked
+
+The GDS matched the database, and each of the 862 rules of the decks ``front``,
+``back``, ``wells`` and ``extra0`` to ``extra5`` ran to the end with no marker. The run
+took 75 minutes on 3 cores, beside the record run.
+
 Release 1.0
 -----------
 
