@@ -92,3 +92,5 @@ flow_r34,spare plan with the signal pins; same DEF as flow_r33,0.878,0.000,0.035
 flow_r35,spare plan reaching the fenced regions' borders (layout of release 1.3),0.875,0.000,0.069,0,0,1616769
 signoff_r24,record sign-off of flow_r35,0.848,,0.064,0,0,1616769
 drc_extra_r35,extra DRC rules on flow_r35 (filled GDS),,,,,0,
+flow_r36,release 1.3 layout in a clean clone; same DEF as flow_r35,0.875,0.000,0.069,0,0,1616769
+signoff_r25,release sign-off of flow_r36 (same DEF as flow_r35),0.848,,0.064,0,0,1616769

@@ -83,3 +83,7 @@ flow_r35,synthesis,-0.727,0.050,0.875,0.875,-1.602,-1.602,yes,no
 flow_r35,placement,-0.005,0.100,0.875,0.875,-0.880,-0.880,yes,no
 flow_r35,clock_tree,1.071,0.350,0.875,0.875,0.196,0.196,yes,no
 flow_r35,global_route,0.761,0.050,0.875,0.875,-0.114,-0.114,yes,no
+flow_r36,synthesis,-0.727,0.050,0.875,0.875,-1.602,-1.602,yes,no
+flow_r36,placement,-0.005,0.100,0.875,0.875,-0.880,-0.880,yes,no
+flow_r36,clock_tree,1.071,0.350,0.875,0.875,0.196,0.196,yes,no
+flow_r36,global_route,0.761,0.050,0.875,0.875,-0.114,-0.114,yes,no

@@ -12,7 +12,7 @@ clock; the PHY and its PLL sit in the notch. The specification is in `doc/`
 
 ![routed block](doc/layout.png)
 
-The routed block of layout `flow_r30`, which release 1.2 was built from. Flops, clock
+The routed block of layout `flow_r35`, which release 1.3 was built from. Flops, clock
 gates and SRAMs are coloured by unit: ports 0 to 3 green, yellow, cyan and magenta,
 the four serial engines red above their pins on the south edge, the complete-split
 matcher purple, the FIFOs and UTMI+ units dark green, and the other units blue. Logic
@@ -27,27 +27,41 @@ edge and the UTMI+ pins and clocks on the notch's west edge.
 | 1.0 | dfad58c (built from b0b3ba6; the commits between add records and documents) | `signoff_r18` | `flow_r26` |
 | 1.1 | ebddcda (the commits after it add records and documents) | `signoff_r20` | `flow_r28`, the same DEF as `flow_r27` |
 | 1.2 | 6577b38 (the commits after it add records and documents, and let `make rtl-equivalence` fetch the history in a shallow clone) | `signoff_r22` | `flow_r31`, the same DEF as `flow_r30` |
+| 1.3 | bff7809 (the commits after it add records and documents) | `signoff_r25` | `flow_r36`, the same DEF as `flow_r35` |
 
-Release 1.2 cuts the workload's power from 35.8 mW to 23.4 mW (35% less) by clock
-gates in front of the register groups that hold, with no change of function and every
-target of the specification kept. Release 1.1's power was almost all clock-pin power of
-flops on the free clock and of the tree that drives them (`runs/power_r20.rst`), so 171
-more gates now hold 5,480 of the 8,352 flops, which see their clock in 1.3% of the
-workload's cycles on average. The RTL of release 1.2 is proved equal to release 1.1's
-with the gates read as enables (`runs/rtl_equivalence.rst`), and the testbench of
-release 1.1 is locked and passes unchanged. The flow now also times `shift` after the
-tree, at global route and in the ECO, and the stage margins were derived again with
-releases 1.1 and 1.2 in their basis.
+Release 1.3 mends six faults of release 1.2's RTL in the lanes and the periodic timing,
+and changes nothing else (`runs/rtl_changes.rst`, Release 1.3):
 
-Its release run `signoff_r22` (`make signoff RELEASE=1` in a clean clone placed beside
-the locked limits and testbench) gave SIGNOFF PASS under the release bars: nothing
-pending in the main configuration, the lock, the goals (the power target among them)
-and the record of `signoff_r21` compared, and all 17 steps of `make signoff` passing.
-The density configuration ran the kit's main and density rules and LVS on the same
-filled GDS and failed only on its rows in `signoff/pending` (below), and IHP's extra
-DRC rules ran clean on the same layout (`runs/drc_extra.rst`). Every figure of
-`signoff_r22` equals that of the record run `signoff_r21` (`make signoff RECORD=1` on
-`flow_r30`), which the tables below name.
+- a device answer whose SYNC began half a bit time off the lane's sampling grid was
+  missed, so one clk_core phase in ten lost the answer;
+- Reset_TT cleared the port and gave `hc_ttreq_done` before the device's answer had
+  ended;
+- after a core reset the lane's first packet could follow a device's packet by 1.1
+  bit times;
+- a periodic entry that turned late while the lane was busy answered NYET instead of
+  ERR;
+- the SOF at a frame start waited behind the drops of late entries;
+- the SOF that synchronized the timer after a reset counted as a frame start, so the
+  lanes sent a SOF and started transactions in the middle of the host's frame.
+
+Each fault has a check or part in the testbench that fails on release 1.2's RTL and
+on its own mend reverted, and the testbench now models the two receive flops of the
+chip's transceiver wrappers. Synthesis counts 732 more logic cells than for
+release 1.2, about as many as the 744 spare cells hold, and the mends fall in all four
+lanes, their periodic tables and schedulers and the timer, so the block was laid out
+again from synthesis. The clock gates are proved to change no function against the
+same RTL with every gate open (`runs/rtl_equivalence.rst`), in place of the proof
+against release 1.1's RTL, which a change of function ends.
+
+Its release run `signoff_r25` (`make signoff RELEASE=1` in a clean clone placed beside
+the locked limits) gave SIGNOFF PASS under the release bars: nothing pending in the
+main configuration, the lock, the goals (the power target among them) and the record
+of `signoff_r24` compared, and all 17 steps of `make signoff` passing. The density
+configuration ran the kit's main and density rules and LVS on the same filled GDS and
+failed only on its rows in `signoff/pending` (below). Every figure of `signoff_r25`
+equals that of the record run `signoff_r24` (`make signoff RECORD=1` on `flow_r35`),
+which the tables below name. IHP's extra DRC rules ran clean on the same layout
+(`runs/drc_extra.rst`).
 
 ## Targets and results
 
@@ -55,31 +69,31 @@ DRC rules ran clean on the same layout (`runs/drc_extra.rst`). Every figure of
 |---|---|---|---|
 | upstream intake with all four classic buses busy | 100% | 100% | bench `workload` |
 | complete-split response, token in to first response byte out | at most 16 clk_core cycles | 13 in the workload; 16 at most over every run, with rx_active held 7 cycles | bench |
-| workload power, typical corner | at most 24.9 mW, the gating plan's target (Specification, Clock gating), and at least 15% below release 1.1 (30.4 mW) | 23.37 mW, 34.7% below release 1.1 | `signoff_r21` goals |
-| clk_core 120 MHz, clk_utmi 60 MHz: setup at the slow corner | met | +1.027 ns `func`, +1.394 ns `shift` | `signoff_r21` |
-| hold at the fast corner | met | +0.068 ns `func`, +0.068 ns `shift` | `signoff_r21` |
-| setup and hold with the fill tied to ground | met | +0.303 ns of setup and +0.036 ns of hold left after the largest loss of any endpoint | `make fill-bound` in `signoff_r21` |
-| port budgets: UTMI+ 6.7 ns, transceivers 4.2 and 4.6 ns, sideband 3.75 ns | met | met in both modes at both corners | `signoff_r21` |
-| port registers' clock arrival | within 300 ps of the mean (plan, Clock tree) | 120 ps at most, both clocks at every corner | `signoff_r21` |
-| cells (logic, no buffers, ties or spares) | 37,240 planned at PERIODIC_ENTRIES = 6 (plan, Size); bar 60,000 | 37,387, with the 171 gates and their enables | `flow_r30` synthesis |
-| starting utilization over the L | 52% | 52.0% (cells with scan flops, and macros) | `flow_r30` synthesis count |
-| outline, bounding box | at most 3,870,000 um² | 3,869,985 um² | `signoff_r21` goals |
-| static IR drop | 3% per rail | 0.043% (0.52 mV) at the chip's TopMetal2 feed crossings | `signoff_r21` |
-| layer RC at global route: mean of nets over 100 um | within 10% | -1.0% | `flow_r30` |
-| layer RC at global route: nets within 20% | 95% | 95.9% | `flow_r30` |
-| routed, extracted setup slack, before the ECO, against the global-route prediction less its margin | no worse | +0.988 ns against at least +0.511 ns; the ECO found nothing to repair | `flow_r30` |
-| stage margins (synthesis, placement, clock tree, global route) | derived from the record | derived again with `flow_r27` and `flow_r29` in the basis; not yet judged on a layout outside it, since `flow_r30` repeats the figures of `flow_r29` at every stage | `runs/stage_margins.csv` |
-| `shift` setup in the flow | at least 0.85 ns after the tree, at global route and after the ECO | +2.478, +1.181 and +1.355 ns | `flow_r30` |
-| DRC and LVS | clean | clean on the filled GDS: IHP's main rules and LVS in `signoff_r21` and `signoff_r22`, the extra rules on the same layout | `runs/drc_extra.rst` |
-| density over the L | the kit's rules | every rule but TM2.c, and the six windows over the notch, which the deck counts as empty (below) | `signoff_r21` density run, `make fill-check` |
-| spare cells | 1 to 2% of logic cells, every cell within about 150 um | 744 cells, 1.99%, in 80 groups; 138.7 um at most | `make spare-reach` in `signoff_r21` |
-| clock gates beside their flops | within 50 um of the flops' box | 10.5 um at most, 240 of 249 inside the box | `make gate-placement` in `signoff_r21` |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff_r21` |
-| coverage of lines and branches | 90% | 97.7%, 90.2% | `signoff_r21` |
-| scan shift through all nine chains | every bit | no mismatch | `make scan-shift` in `signoff_r21` |
-| no unknown control output after reset | none | none, RTL and netlist | `make four-state` in `signoff_r21` |
-| RTL equal to release 1.1's | proved | proved, the gates read as enables | `make rtl-equivalence` (`rtl_eq_r3`) |
-| hand-off views read back | within 2% of the period | worst slacks within 0.7 ps of sign-off's in both modes at every corner, model port slacks within 31 ps of the flat ones, SPEFs identical to sign-off's, supply netlist and antenna figures matching | `make handoff-readback` in `signoff_r21` |
+| workload power, typical corner | at most 24.9 mW, the gating plan's target (Specification, Clock gating), and at least 15% below release 1.1 (30.4 mW) | 22.99 mW, 35.7% below release 1.1 | `signoff_r24` goals |
+| clk_core 120 MHz, clk_utmi 60 MHz: setup at the slow corner | met | +0.848 ns `func`, +2.404 ns `shift` | `signoff_r24` |
+| hold at the fast corner | met | +0.064 ns `func`, +0.064 ns `shift` | `signoff_r24` |
+| setup and hold with the fill tied to ground | met | +0.030 ns of setup and +0.037 ns of hold left after the largest loss of any endpoint | `make fill-bound` in `signoff_r24` |
+| port budgets: UTMI+ 6.7 ns, transceivers 4.2 and 4.6 ns, sideband 3.75 ns | met | met in both modes at both corners | `signoff_r24` |
+| port registers' clock arrival | within 300 ps of the mean (plan, Clock tree) | 103 ps at most, both clocks at every corner | `signoff_r24` |
+| cells (logic, no buffers, ties or spares) | 37,240 planned at PERIODIC_ENTRIES = 6 (plan, Size); bar 60,000 | 38,119, with the gates of release 1.2 and the mends of release 1.3 | `flow_r35` synthesis |
+| starting utilization over the L | 52% | 52.0% (cells with scan flops, and macros) | `flow_r35` synthesis count |
+| outline, bounding box | at most 3,870,000 um² | 3,869,985 um² | `signoff_r24` goals |
+| static IR drop | 3% per rail | 0.045% (0.55 mV) at the chip's TopMetal2 feed crossings | `signoff_r24` |
+| layer RC at global route: mean of nets over 100 um | within 10% | -1.7% | `flow_r35` |
+| layer RC at global route: nets within 20% | 95% | 96.5% | `flow_r35` |
+| routed, extracted setup slack, before the ECO, against the global-route prediction less its margin | no worse | +0.875 ns against at least +0.711 ns; the ECO found nothing to repair | `flow_r35` |
+| stage margins (synthesis, placement, clock tree, global route) | derived from the record | release 1.2's judged on `flow_r32`, outside their basis: the clock tree lost 0.326 ns against its 0.150 ns, the other stages held. Derived again with `flow_r32` in the basis (clock tree 0.350 ns), then judged on `flow_r33` and `flow_r35`, outside that basis: every stage held, the clock tree losing 0.196 ns at most | `runs/stage_margins.csv` |
+| `shift` setup in the flow | at least 0.85 ns after the tree, at global route and after the ECO | +2.968, +2.400 and +2.369 ns | `flow_r35` |
+| DRC and LVS | clean | clean on the filled GDS: IHP's main rules and LVS in `signoff_r24` and `signoff_r25`, the extra rules on the same layout | `signoff_r24`, `runs/drc_extra.rst` |
+| density over the L | the kit's rules | every rule but TM2.c, and the six windows over the notch, which the deck counts as empty (below) | `signoff_r24` density run, `make fill-check` |
+| spare cells | 1 to 2% of logic cells, every cell within about 150 um | 744 cells, 1.95%, in 79 groups; 139.1 um at most | `make spare-reach` in `signoff_r24` |
+| clock gates beside their flops | within 50 um of the flops' box | 6.7 um at most, 239 of 249 inside the box | `make gate-placement` in `signoff_r24` |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff_r24` |
+| coverage of lines and branches | 90% | 97.8%, 90.2% | `signoff_r24` |
+| scan shift through all nine chains | every bit | no mismatch | `make scan-shift` in `signoff_r24` |
+| no unknown control output after reset | none | none, RTL and netlist | `make four-state` in `signoff_r24` |
+| clock gates change no function | proved | proved against the same RTL with every gate open, the gates read as enables | `make rtl-equivalence` (`rtl_eq_r5`) |
+| hand-off views read back | within 2% of the period | worst slacks within 0.5 ps of sign-off's in both modes at every corner, model port slacks within 20 ps of the flat ones, SPEFs identical to sign-off's, supply netlist and antenna figures matching | `make handoff-readback` in `signoff_r24` |
 
 The block is flat, so there is no separate flat-timing script: sign-off's timing is
 already the flat timing.
@@ -116,7 +130,8 @@ Power target), and sign-off holds the figure to it as a goal. The largest groups
 on the free clock load a new value in every cycle and have no load condition to gate:
 the lane's descriptor copies in `tt_port`, the SRAM wrappers' registers, the
 microframe timer's copies for the ports and the periodic table's head registers. They
-hold 2,872 flops, whose clock pins take 13.4 mW of the 23.4 mW.
+hold 2,876 flops in release 1.3, whose clock pins take 13.4 mW of the 23.0 mW
+(`signoff_r24`).
 
 ## Hand-off views
 
@@ -142,35 +157,38 @@ on TopMetal2.
 
 ## Spare cells
 
-The block holds 80 spare groups (`spare_` prefix) for changes in metal only: 71 on a
-308 um by 231 um lattice over the core rows of both arms, and one at each serial
-engine along the south edge, each port scheduler and the complete-split matcher.
-They hold 160 `sg13g2_inv_1`, 80 `sg13g2_buf_2`, 26 `sg13g2_buf_4`, 106
-`sg13g2_nand2_1`, 106 `sg13g2_nor2_1`, 80 `sg13g2_a21o_1`, 26 `sg13g2_a22oi_1`, 80
-`sg13g2_mux2_1` and 80 `sg13g2_dfrbp_1`, with 212 `sg13g2_tielo` holding their
-inputs low. The next change of function is to be made on them by an ECO stage in
+The block holds 79 spare groups (`spare_` prefix) for changes in metal only: 70 on a
+308 um by 231 um lattice over the core rows of both arms and round the engines'
+regions, and one at each serial engine along the south edge, each port scheduler and
+the complete-split matcher. They hold 158 `sg13g2_inv_1`, 79 `sg13g2_buf_2`, 28
+`sg13g2_buf_4`, 107 `sg13g2_nand2_1`, 107 `sg13g2_nor2_1`, 79 `sg13g2_a21o_1`, 28
+`sg13g2_a22oi_1`, 79 `sg13g2_mux2_1` and 79 `sg13g2_dfrbp_1`, with 214 `sg13g2_tielo`
+holding their inputs low. Release 1.3's mends needed more logic than they hold (above),
+so a smaller change of function is the one to be made on them by an ECO stage in
 metal only. The integration notes (Spare cells) give the groups' mix and reach.
 
 ## Status
 
 Closed: the specification, the protocol models and the design reviews (DR-1 to DR-15,
 R1.1-1 to R1.1-5 and R1.2-1 to R1.2-10 in `doc/design_review.rst`); the RTL of every
-unit at full size, with the clock gates of release 1.2; the testbench, its reference
-model and the reset-domain check; the constraints for `func` and `shift`; the flow
-from synthesis to GDS on the L floorplan, with the serial engines bound under their
-pins, every SRAM 10 um inside the outline, gates placed beside their flops, spare
-groups, metal and front-end fill, the usage-band capacitance estimate, the two-pass
-detailed route and the timing of `shift` at every repair stage; the stage margins
-derived from the record; the workload's power report; the chip's supply feed rule;
-the hand-off views with sign-off's parasitics; releases 1.0, 1.1 and 1.2.
+unit at full size, with the clock gates of release 1.2 and the mends of release 1.3;
+the testbench, its reference model and the reset-domain check; the constraints for
+`func` and `shift`; the flow from synthesis to GDS on the L floorplan, with the serial
+engines bound under their pins, every SRAM 10 um inside the outline, gates placed
+beside their flops, spare groups, metal and front-end fill, the usage-band capacitance
+estimate, the two-pass detailed route and the timing of `shift` at every repair stage;
+the stage margins derived from the record and judged on layouts outside their basis;
+the workload's power report; the chip's supply feed rule; the hand-off views with
+sign-off's parasitics; releases 1.0 to 1.3.
 
 Open:
 
 - Three functional cases of release 1.1 read against chapter 11 of the USB 2.0
   specification (F1 to F3 in the review table): the ERR answer to a periodic
   complete-split that matches no entry, the classic frame's start, and six periodic
-  entries per port against the host's budget. No function changed in release 1.2,
-  and a departure is to be changed in metal on the spares.
+  entries per port against the host's budget. Release 1.3 changed function only by
+  its six mends, none of which touches these cases, and a departure is to be changed
+  in metal on the spares.
 
 Pending (`signoff/pending`), all under the density configuration:
 
@@ -178,27 +196,37 @@ Pending (`signoff/pending`), all under the density configuration:
   layer, and the chip meets it.
 - AFil.g2 and M1Fil.h to M5Fil.h, six 800 um windows each (five on Metal5), all over
   the notch: the kit's deck counts a window's part outside the L as empty. The rows
-  start with 'tool:', and were tried again in `signoff_r21` with the same result. The
-  fill check's windows rule stands in and passes, with every window inside the L at
-  30.7% or more on each layer. The chip judges these windows with the PHY in place.
+  start with 'tool:', and were tried again in `signoff_r24` and `signoff_r25` with the
+  same result. The fill check's windows rule stands in and passes, with every window
+  inside the L at 30.2% or more on each layer. The chip judges these windows with the PHY in place.
 
 No locked limit was found to misstate the requirements.
 
 Limited or open, each stated where it applies:
 
 - Four mutants of the default draw (9, 19, 23, 33) and two of the control draw (103,
-  106) survive in `signoff_r21`. Mutants 9, 19 and 103 are the changes that survived
-  in release 1.1, with their assertions. Mutants 23 and 106 are answered by reasoning
-  alone. Mutant 33 (a Clear_TT_Buffer that meets a running transaction no longer
-  discards its result) shows a gap of the locked bench that only a bench change can
-  answer (`runs/mutants.rst`).
-- Branch coverage fell from 96.4% to 90.2%, just over its bar of 90%, because the
-  gated registers moved into blocks of their own whose branches repeat their
-  conditions.
-- The RTL proof against release 1.1 covers the new gates with `scan_en` at 0. The 78
-  gates of release 1.1 are the same on both sides, and their enables rest on the bench
-  and mutants. A load missed only deep in the state space can end the proof with no
-  answer rather than a difference (`runs/rtl_equivalence.rst`).
+  106) survive in `signoff_r24`, the same as in release 1.2. Mutants 9, 19 and 103 are
+  the changes that survived in release 1.1, with their assertions. Mutants 23 and 106
+  are answered by reasoning alone. Mutant 33 (a Clear_TT_Buffer that meets a running
+  transaction no longer discards its result) shows a gap of the testbench, which
+  release 1.3 did not close (`runs/mutants.rst`).
+- Branch coverage is 90.2%, just over its bar of 90%, because the gated registers of
+  release 1.2 sit in blocks of their own whose branches repeat their conditions.
+- The clock-gate proof holds `scan_en` at 0. The 78 gates of release 1.1, whose
+  registers load by the gate alone, are cells on both sides, and their enables rest on
+  the bench and mutants. `make rtl-equivalence-bad` fails on its own terms: its bad
+  case, and four other gates that miss a load, ended or were stopped with no answer
+  rather than a difference, because every effect of such a miss needs two host packets
+  through the receive FIFO. The proof then fails only by its budget
+  (`runs/rtl_equivalence.rst`).
+- The fill bound leaves +0.030 ns of setup: one endpoint, the total count of port
+  3's lane (`g_port[3].u_tt_port.u_xact.total_count[1]`), loses 0.819 ns with the
+  fill grounded, while the worst slack with grounded fill is +0.723 ns.
+- Found with the mends and left as they are, since no fault of release 1.3 calls for
+  a change: a periodic start decided in the last three cycles before the tick into a+3
+  begins just after that tick, a Reset_TT whose lane clear meets a SOF still waiting for
+  a busy lane cancels that SOF, and a late entry counts in `hc_tt_busy` until the lane
+  drops it (`runs/rtl_changes.rst`, Release 1.3).
 - A packet cut by a reset of one domain can be damaged; the next packet is correct
   (Interface chapter, Resets).
 - With the PHY holding rx_active for 8 or more clk_utmi cycles after a token, the
@@ -207,18 +235,19 @@ Limited or open, each stated where it applies:
 - Only the serial engines and the hub sideband are bound to regions. Binding the
   upstream units beside their pins, or whole lanes, overflowed the global route
   (`runs/flow_r16.rst`); the plan says where the free units land.
-- The bench's twelve runs take about 140 s, over the 40 s that the sign-off command
-  suggests for its repeated runs. `make ci` took 36 minutes in a clean clone of
-  commit 27e33d2 (21 of 21 steps passed), of which the bench with its mutants took 15
-  and the proof against release 1.1's RTL 17, over the 20 minutes aimed at.
-- Activ reaches 35.6% over the L against the kit's global minimum of 35%; the Activ
+- The bench's twelve runs take about 150 s, over the 40 s that the sign-off command
+  suggests for its repeated runs. `make ci` took 45 minutes in a clean clone of
+  commit f62fef6 (21 of 21 steps passed), run beside a sign-off run with the mutants on
+  5 cores (`SIGNOFF_CORES=5`): the bench with its mutants took 38 of them, the proof of
+  the clock gates 67 s. That is over the 20 minutes aimed at.
+- Activ reaches 35.7% over the L against the kit's global minimum of 35%; the Activ
   fill goes only where no row stands.
 - The flow's extractor counts fill on no net and sign-off's does not. The flow's
   records are taken from the block without fill, and the fill's effect is bounded by
   `make fill-bound`, not extracted in sign-off.
-- In `shift`, the slow model of `scan_en` gives 0.18 ns more setup slack than the flat block,
-  since a model cannot carry the bound without clock latency; the read-back prints
-  that port's slack and does not compare it.
+- In `shift`, the slow model of `scan_en` gives 0.32 ns more setup slack than the flat
+  block, since a model cannot carry the bound without clock latency; the read-back
+  prints that port's slack and does not compare it.
 - The shift floor of the flow rests on one layout (`flow_r27`), and hold in `shift`
   is reported by the flow but not repaired.
 - The spare reach ignores obstacles: a fix that must route round an SRAM is longer.
@@ -226,9 +255,11 @@ Limited or open, each stated where it applies:
   changes; after editing a hook, clear from its stage (`make clean-<stage>`).
 
 RTL freeze was declared at commit 9f32fdb. The changes after it, each called for by
-a case of the second review, a failing test, a mutant survivor or the power of release
-1.2, are listed in `runs/rtl_changes.rst`. The testbench did not change after release
-1.0.
+a case of the second review, a failing test, a mutant survivor, the power of release
+1.2 or a fault of release 1.2, are listed in `runs/rtl_changes.rst`. The testbench
+changed for release 1.3: it models the receive flops of the transceiver wrappers and
+checks the six faults, and each existing run now starts with a SOF that only
+synchronizes the timer.
 
 ## Using it
 
@@ -238,7 +269,7 @@ machine. The tools that run each step, and their versions, are in `tools/README.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, bench, coverage and mutants, flow through placement, floorplan, spare and gate placement checks, equivalence with the RTL and with release 1.1's RTL, early sign-off, scan shift, four-state and reset-domain checks, the power report's bad cases, documents |
+| `make ci` | the test command: lint, bench, coverage and mutants, flow through placement, floorplan, spare and gate placement checks, equivalence with the RTL and of the clock gates against open gates, early sign-off, scan shift, four-state and reset-domain checks, the power report's bad cases, documents |
 | `make bench` | the testbench runs, as the sign-off command runs them |
 | `make place` / `make finish` | the layout through placement, or to GDS, in `build/flow` |
 | `make signoff` | layout to GDS, the whole sign-off run with the density configuration beside it, the project's own checks and the hand-off views, outside CI; `RECORD=1` writes the figures to `runs/signoff.csv`, `RELEASE=1` applies the release bars; the verdict printed is each run's SIGNOFF line |
@@ -248,7 +279,7 @@ machine. The tools that run each step, and their versions, are in `tools/README.
 | `make rc-correlation RUN=...` / `make rc-classes RUN=...` / `make margin-check RUN=...` | the correlation targets, the nets outside the band by class, and the stage margins |
 | `make hold-report` | the worst fast hold path and where hold repair put its delay cells |
 | `make power-report` | the workload's power by kind, unit, clock gate and free register group, from a sign-off run |
-| `make rtl-equivalence` / `make gate-placement` | the RTL against release 1.1's, and the clock gates' distance from their flops |
+| `make rtl-equivalence` / `make gate-placement` | the clock gates against the same RTL with every gate open, and the gates' distance from their flops |
 | `make setup` / `make setup-check` | the technology set-up from the kit and the committed fits |
 | `make pin-table RUN=...` | the pin and chain tables of the integration notes, from a layout |
 | `make model` | the protocol models, outside CI |
