@@ -163,9 +163,10 @@ regions, and one at each serial engine along the south edge, each port scheduler
 the complete-split matcher. They hold 158 `sg13g2_inv_1`, 79 `sg13g2_buf_2`, 28
 `sg13g2_buf_4`, 107 `sg13g2_nand2_1`, 107 `sg13g2_nor2_1`, 79 `sg13g2_a21o_1`, 28
 `sg13g2_a22oi_1`, 79 `sg13g2_mux2_1` and 79 `sg13g2_dfrbp_1`, with 214 `sg13g2_tielo`
-holding their inputs low. Release 1.3's mends needed more logic than they hold (above),
-so a smaller change of function is the one to be made on them by an ECO stage in
-metal only. The integration notes (Spare cells) give the groups' mix and reach.
+holding their inputs low. Release 1.3's mends needed about as much logic as they hold,
+spread over all four lanes and the timer, so that release was laid out again (above).
+A smaller change of function is the one to be made on them by an ECO stage in metal
+only. The integration notes (Spare cells) give the groups' mix and reach.
 
 ## Status
 
