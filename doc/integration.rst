@@ -584,8 +584,9 @@ The hub controller keeps these rules:
 
 Here m is at most n+64 when nothing on the classic bus has to end first. For
 Clear_TT_Buffer, Reset_TT and Stop_TT on a busy port, m is at most 64 cycles after
-the classic-bus activity that the request waits for has ended. The full rules are in
-the TT requests section of the Interface chapter.
+the classic-bus activity that the request waits for has ended, and for a
+Clear_TT_Buffer whose attempt failed, after the lane's 2 bit times of rest that
+follow it. The full rules are in the TT requests section of the Interface chapter.
 
 
 Transmit path

@@ -435,8 +435,9 @@ all of these hold:
 - The next packet is an OUT, IN or SETUP token with a good PID check and CRC5.
 - For a start-split of OUT or SETUP, the packet after that is DATA0 or DATA1.
 
-Everything else is ignored and never answered. The block never answers a packet
-addressed to the hub itself. It reads only SOFs and the SETUP transactions to the
+Everything else is ignored and never answered. A periodic start-split of OUT whose
+data packet is missing is dropped instead, as under Periodic. The block never answers
+a packet addressed to the hub itself. It reads only SOFs and the SETUP transactions to the
 hub's endpoint 0 (see TT requests) outside split transactions.
 
 .. list-table:: Packet lengths taken, PID and CRC included
@@ -541,7 +542,8 @@ in the ring and its byte count.
    * - the ring lacks space for the whole chunk
    * - the microframe timer is not synchronized
    * - the port is disabled, suspended or stopped
-   * - OUT data packet with a bad CRC16 or ``utmi_rx_error``
+   * - OUT data packet with a bad CRC16 or ``utmi_rx_error``, or missing (the next
+       packet is not DATA0 or DATA1; the drop is made when that packet begins)
    * - OUT data of more than 188 bytes (interrupt: 64)
    * - an isochronous begin or middle chunk with an odd byte count
 
@@ -733,7 +735,8 @@ Done
        buffer. The buffer is freed in the first cycle that begins with it not
        RUNNING. If its classic transaction is running, the attempt on the bus
        completes, no further attempt is made and its result is discarded.
-     - within 64 cycles of the accept, or of the end of the running attempt
+     - within 64 cycles of the accept, or of the end of the running attempt and,
+       when it failed, of the lane's 2 bit times of rest after it
    * - Reset_TT
      - From the accept, start-splits to the port are refused as for a stopped port.
        The packet in flight on the classic bus is completed. The lane then waits
@@ -843,11 +846,12 @@ specification, sections 11.14 and 11.17 to 11.21).
        SYNC begins 34 clk_core cycles (full speed) or 244 (low speed) after the
        EOP's SE0-to-J transition
    * - between transactions
-     - at least 2 bit times of idle after the J bit of the last EOP on the line,
-       the lane's or the device's. The next SYNC begins 43 to 45 clk_core cycles
-       (full speed) or 253 to 255 (low speed) after the SE0-to-J transition of the
-       lane's own EOP, and 44 to 45 (full speed) after that of a device's EOP on the
-       line, ahead of the two receive flops of the port's wrapper
+     - at least 2 bit times after the SE0-to-J transition of the last EOP on the
+       line, the lane's or the device's. The next SYNC begins 43 to 45 clk_core
+       cycles (full speed) or 253 to 255 (low speed) after the SE0-to-J transition
+       of the lane's own EOP, and 44 to 45 (full speed) or 216 to 220 (low speed)
+       after that of a device's EOP on the line, ahead of the two receive flops of
+       the port's wrapper
    * - response timeout
      - 18 bit times of idle after the lane's EOP
    * - handshake after received data
