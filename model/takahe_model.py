@@ -43,10 +43,11 @@ ALIGN_MARGIN = 200.0
 RELEASE_MARGIN = 500.0
 RESTART_TIME = 600.0
 
-# the tick reaches the lanes about 6.5 clk_core cycles after the receive FIFO takes a SOF's end word
-# (the pointer synchronizer, packet_rx, the timer and the stage to the lanes); an aligned SOF keeps at
-# least a bit time (10 cycles) from every byte boundary, so a few cycles of change here are harmless
-SOF_TICK_LATENCY = 6.5 * usb.T_CORE
+# the tick reaches the lanes 5.5 clk_core cycles on average after the clk_utmi edge at which the receive
+# FIFO takes a SOF's end word (the pointer synchronizer, packet_rx, the timer and the stages to the lanes),
+# so it lies at the clk_core edge nearest to that point. An aligned SOF keeps at least a bit time (10 cycles)
+# from every byte boundary, so the data split does not depend on it to the cycle.
+SOF_TICK_LATENCY = 5.5 * usb.T_CORE
 
 # a placed complete-split's answer is chosen from 5 to 8 clk_core cycles after the placed point, because the
 # token starts at the next clk_utmi edge and the byte crosses into the core in 5 or 6 cycles; a tick in the
@@ -444,6 +445,11 @@ class Model:
 
     def lost_period(self):
         return LOST_SOF_CYCLES * usb.T_CORE
+
+    def tick_offset(self, rxgap, lost):
+        """From the clk_utmi edge that samples a SOF's last byte to the tick that reaches the lanes, after
+        `lost` further ticks made for missing SOFs."""
+        return rxgap * usb.T_UTMI + SOF_TICK_LATENCY + lost * LOST_SOF_CYCLES * usb.T_CORE
 
     def ticks_between(self, start, finish):
         """Tick times in (start, finish), from the scheduled SOFs and the lost-SOF rule."""
@@ -1749,7 +1755,7 @@ class Model:
             tick = self.last_tick + self.lost_period()
             if any(self.last_tick + 1.0 < s < tick + 5000.0 for s in self.prescan_sofs):
                 cmd.fail("a SOF is scheduled before the lost tick")
-            offset = (self.anchor_rxgap * usb.T_UTMI + SOF_TICK_LATENCY + (LOST_SOF_CYCLES + 1 + cycles) * usb.T_CORE)
+            offset = self.tick_offset(self.anchor_rxgap, 1) + cycles * usb.T_CORE
             lookup = self.anchor + offset
             word0, word1, xact = P.ALIGN_TO_ANCHOR, int(round(offset * 1000)), None
         else:
