@@ -45,7 +45,8 @@ RESTART_TIME = 600.0
 
 # the tick reaches the lanes 5.5 clk_core cycles on average after the clk_utmi edge at which the receive
 # FIFO takes a SOF's end word (the pointer synchronizer, packet_rx, the timer and the stages to the lanes),
-# so it lies at the clk_core edge nearest to that point. An aligned SOF keeps at least a bit time (10 cycles)
+# so it lies at the clk_core edge nearest to that point. The testbench times every tick into a+3 from it,
+# so a change of the RTL's latency must be made here. An aligned SOF keeps at least a bit time (10 cycles)
 # from every byte boundary, so the data split does not depend on it to the cycle.
 SOF_TICK_LATENCY = 5.5 * usb.T_CORE
 
@@ -142,6 +143,8 @@ class ClassicXact:
         self.batch = None
         self.on_end = None
         self.buffer = None
+        self.entry = None
+        self.late = False
 
 
 class Split:
@@ -267,6 +270,7 @@ class Entry:
         self.settled = False
         self.lost = False
         self.follow = None
+        self.deadline = None
 
 
 class Answer:
@@ -363,6 +367,8 @@ class Model:
         self.last_tick = None
         self.frame_start = None
         self.lost_generation = 0
+        self.tick_ref = None
+        self.answer_entry = 0
         self.lane_trigger = (HOST_STEP_MARGIN, HOST_STEP_MARGIN, 0)
         self.epoch = 0
         self.tick_abs = 0.0
@@ -468,9 +474,13 @@ class Model:
             last = nxt
         return ticks
 
-    def tick(self, time, frame=None):
+    def tick(self, time, frame=None, tag=0):
         lost = frame is None
         self.advance(time)
+
+        # the SOF that times this tick, and the lost-SOF ticks since it
+        sof_tag, count, rxgap = self.tick_ref if lost else (tag, -1, self.anchor_rxgap)
+        self.tick_ref = (sof_tag, count + 1, rxgap)
         if lost:
             self.uframe += 1
             if self.uframe == 8:
@@ -499,6 +509,12 @@ class Model:
         self.push_event(time + self.lost_period(), "lost", self.lost_generation)
         if self.frame_tick:
             self.frame_start = time
+
+        # the tick into a+3 of each entry, as the testbench times it
+        for port in self.ports:
+            for entry in port.entries:
+                if entry.deadline is None and entry.arrival + 3 == self.seq:
+                    entry.deadline = self.tick_ref
         for port in self.ports:
             self.tick_port(port, time, lost)
         self.note_hc(time, LOST_TICK_MARGIN if lost else TICK_MARGIN)
@@ -535,6 +551,7 @@ class Model:
                         and self.head_entry(port) is entry and not entry.settled:
                     self.fail(f"port {port.index + 1}: {entry.split.name} may start or go late at the tick "
                               f"at {time / 1000:.1f} us")
+                self.late_xact(port, entry, time)
                 entry.state = "FINISHED"
                 entry.result = "ERR"
                 entry.result_seq = seq
@@ -548,6 +565,19 @@ class Model:
             port.sof_pending = (self.frame, False)
         trigger = (None, self.tick_abs, None) if lost else (TICK_MARGIN, self.tick_abs, self.epoch)
         self.push_event(time + LANE_REACTION, "lane", (port.index, trigger))
+
+    def late_xact(self, port, entry, time):
+        """The transaction of an entry gone late, which the lane must never run. It is listed, never expected,
+        so that the testbench can name the entry if the lane runs it all the same."""
+        split = entry.split
+        xact = ClassicXact(port.index, KIND_PERIODIC, ("periodic",) + entry.key, split.tag, optional=True)
+        self.attempt_items(port, split, xact, time, split.dev[0], 0, entry.data)
+        xact.late = True
+        xact.entry = entry
+        xact.group = port.xacts[-1].group if port.xacts else 0
+        xact.index = len(port.xacts)
+        xact.start = time
+        port.xacts.append(xact)
 
     def retire(self, port, entry):
         if not entry.retired:
@@ -886,6 +916,7 @@ class Model:
         entry.state = "RUNNING"
         xact = ClassicXact(port.index, KIND_PERIODIC, ("periodic",) + entry.key, split.tag)
         outcome = self.attempt_items(port, split, xact, time, split.dev[0], 0, entry.data)
+        xact.entry = entry
         entry.xact = xact
         if entry.open:
             entry.stream_item = outcome["data_item"]
@@ -1306,7 +1337,8 @@ class Model:
     def cmd_sync(self, cmd):
         self.advance(self.t)
         self.drain()
-        recent = [x for port in self.ports for x in port.xacts[port.past:] if x.end + x.abs_unc >= self.t - 1.0]
+        recent = [x for port in self.ports for x in port.xacts[port.past:]
+                  if x.end + x.abs_unc >= self.t - 1.0 and not x.late]
         finish = max([self.t] + [x.end for x in recent])
         counts = [sum(1 for x in port.xacts if not x.optional) for port in self.ports]
         for port in self.ports:
@@ -1361,7 +1393,7 @@ class Model:
         if aligned is not None and (held or err is not None):
             cmd.fail("an aligned SOF must be taken")
         if err is None and not held:
-            self.tick(aligned if aligned is not None else end + 12 * usb.T_CORE, frame)
+            self.tick(aligned if aligned is not None else end + 12 * usb.T_CORE, frame, tag)
             if self.frame_tick:
                 packet = next(op for op in reversed(self.host_ops) if op["code"] == P.OP_PKT)
                 packet["words"][2] |= P.PKT_FRAME_START << 16
@@ -1443,6 +1475,7 @@ class Model:
             self.fail(f"{split.name}: a start at the tick is modelled for an IN with data")
         optional = ClassicXact(port.index, KIND_PERIODIC, ("periodic",) + head.key, split.tag, optional=True)
         outcome = self.attempt_items(port, split, optional, lane_free, split.dev[0], 0, head.data)
+        optional.entry = head
         optional.group = self.new_group(port)
         optional.index = len(port.xacts)
         optional.start = lane_free
@@ -1690,6 +1723,7 @@ class Model:
         if err == "extra":
             packets[1].append(cmd.int("byte", 0x00))
         self.advance(self.t)
+        self.answer_entry = 0
         port = self.ports[split.port]
         placed = self.place_lookup(cmd) if cmd.has("align") else None
         race = (split.port,) + self.race_window(port, self.t)
@@ -1717,6 +1751,8 @@ class Model:
             self.advance(end)
             answer = Answer(P.EXP_NONE) if held else self.complete_split(split, err, end, cmd)
         self.check_expect(cmd, answer)
+        if split.periodic and answer.kind != P.EXP_NONE and self.answer_entry:
+            self.emit(P.OP_ENTRY, 0, [self.answer_entry])
         cut = self.read_cut(cmd, "cutanswer")
         timed = self.read_timed_cut(cmd)
         if timed:
@@ -1865,6 +1901,7 @@ class Model:
                 unserved[0].seq + 4 != after or unserved[1].seq + 4 <= after:
             cmd.fail("aging=1 needs a finished IN entry with two exact segments left, the first aging at this tick")
         first, final = unserved
+        self.answer_entry = entry.split.tag
         pid = usb.PID_DATA0 if split.et == usb.ET_ISO else entry.result_pid
         for segment in unserved:
             segment.served = True
@@ -1904,6 +1941,7 @@ class Model:
         if not live:
             return handshake_answer(usb.PID_ERR, cls)
         entry = min(live, key=lambda e: e.order)
+        self.answer_entry = entry.split.tag
         if entry.follow is not None:
             data, other, seq = entry.follow
             if seq != self.seq:
@@ -2387,8 +2425,17 @@ class Model:
                     port_image["items"].append(item.encode(image))
                 key = zlib.crc32(repr(xact.order_key).encode()) & 0xFFFFFF
                 flags = P.XACT_OPTIONAL if xact.optional else 0
+                deadline = [0, 0, 0]
+                if xact.kind == KIND_PERIODIC:
+                    flags |= P.XACT_PERIODIC | (P.XACT_LATE if xact.late else 0)
+                    name = xact.entry.split.name.encode()[:255] if xact.entry else b""
+                    deadline[2] = image.add_bytes(name) | (len(name) << 24)
+                    if xact.entry is not None and xact.entry.deadline is not None:
+                        sof_tag, lost, rxgap = xact.entry.deadline
+                        deadline[0] = sof_tag | P.XACT_DEADLINE
+                        deadline[1] = int(round(self.tick_offset(rxgap, lost) * 1000))
                 port_image["xacts"].append([xact.group, first | (len(xact.items) << 16), key | (flags << 24),
-                                            xact.tag])
+                                            xact.tag] + deadline)
         watchdog = self.end_time / 1000.0 * 1.5 + 500.0
         return image.write(path, watchdog, note)
 
