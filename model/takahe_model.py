@@ -185,6 +185,10 @@ class Split:
         self.unasked = get("segments") == "none"
         if self.unasked and not (self.periodic and self.dir_in):
             cmd.fail("segments=none is given to a periodic IN")
+        self.fill = cmd.int("fill") & 0xFF if cmd.has("fill") else inherit.get("fill")
+        self.race = cmd.get("race") == "1"
+        if self.race and not (self.periodic and self.dir_in and self.dev[0].kind == "data"):
+            cmd.fail("race=1 is given to a periodic IN that the device answers with data")
         self.tag = 0
 
     def key(self):
@@ -207,6 +211,8 @@ class Split:
         return {"out": usb.PID_OUT, "in": usb.PID_IN, "setup": usb.PID_SETUP}[self.token_name]
 
     def device_data(self, attempt, length):
+        if self.fill is not None:
+            return [self.fill] * length
         return usb.Lfsr(self.dev_seed + 977 * attempt).bytes(length)
 
 
@@ -328,6 +334,7 @@ class Port:
         self.underruns = []
         self.rr = 0
         self.served_counter = 0
+        self.race_until = 0.0
 
     def ring_used(self):
         return sum(words for _, words in self.ring)
@@ -457,6 +464,14 @@ class Model:
         `lost` further ticks made for missing SOFs."""
         return rxgap * usb.T_UTMI + SOF_TICK_LATENCY + lost * LOST_SOF_CYCLES * usb.T_CORE
 
+    def tick_into(self, seq, time):
+        """Time of the tick that brings the sequence to `seq`, from the scheduled SOFs and the lost-SOF rule."""
+        count = seq - self.seq
+        if count < 1 or not self.synced:
+            return None
+        ticks = self.ticks_between(self.last_tick, max(time, self.last_tick) + (count + 1) * self.lost_period())
+        return ticks[count - 1] if len(ticks) >= count else None
+
     def ticks_between(self, start, finish):
         """Tick times in (start, finish), from the scheduled SOFs and the lost-SOF rule."""
         if not self.synced:
@@ -547,8 +562,16 @@ class Model:
                 self.retire(port, entry)
                 continue
             if entry.state == "QUEUED" and entry.arrival + 3 <= seq:
-                if port.lane_busy and abs(port.lane_free - time) < margin + port.lane_abs \
-                        and self.head_entry(port) is entry and not entry.settled:
+                near = port.lane_busy and abs(port.lane_free - time) < margin + port.lane_abs \
+                    and self.head_entry(port) is entry
+                racing = abs(port.lane_free - time) < self.race_margin(port) and self.head_entry(port) is entry
+                if entry.split.race and racing:
+                    self.race_start(port, entry, port.lane_free)
+                    continue
+                if entry.split.race:
+                    self.fail(f"port {port.index + 1}: {entry.split.name} has race=1 but goes late clear of the "
+                              f"tick at {time / 1000:.1f} us")
+                if near and not entry.settled:
                     self.fail(f"port {port.index + 1}: {entry.split.name} may start or go late at the tick "
                               f"at {time / 1000:.1f} us")
                 self.late_xact(port, entry, time)
@@ -578,6 +601,31 @@ class Model:
         xact.index = len(port.xacts)
         xact.start = time
         port.xacts.append(xact)
+
+    def race_margin(self, port):
+        return port.lane_abs + self.tick_abs + LOST_TICK_MARGIN + BASE_MARGIN
+
+    def race_start(self, port, entry, start):
+        """An entry given race=1 whose lane comes free about at the tick into a+3: its transaction may start
+        before the tick or go late, so it is optional, and every complete-split follows what the bus shows."""
+        split = entry.split
+        optional = ClassicXact(port.index, KIND_PERIODIC, ("periodic",) + entry.key, split.tag, optional=True)
+        outcome = self.attempt_items(port, split, optional, start, split.dev[0], 0, entry.data)
+        self.close_batch(port)
+        margin = self.race_margin(port)
+        optional.entry = entry
+        optional.group = self.new_group(port)
+        optional.index = len(port.xacts)
+        optional.start = start
+        optional.unc = margin + DRIFT * (optional.end - start)
+        optional.abs_unc = optional.unc
+        port.xacts.append(optional)
+        entry.state = "FINISHED"
+        entry.result = "EITHER"
+        entry.result_seq = entry.arrival + 3
+        pid = usb.PID_DATA0 if split.et == usb.ET_ISO else outcome["pid"]
+        entry.either = (optional, usb.data_packet(pid, outcome["data"]))
+        port.race_until = optional.end + optional.abs_unc + LANE_GAP_BITS * usb.FS_BIT
 
     def retire(self, port, entry):
         if not entry.retired:
@@ -641,6 +689,9 @@ class Model:
     def lane_decide(self, port, time):
         if port.lane_busy or not port.runnable() or not self.started:
             return
+        if time < port.race_until and (port.sof_pending is not None or self.head_eligible(port) or
+                                       any(b.state == "PENDING" or b.retry for b in port.buffers)):
+            self.fail(f"port {port.index + 1}: the lane's next start depends on whether an entry given race=1 ran")
         waiting_retry = [b for b in port.buffers if b.state == "RUNNING" and b.retry]
         if waiting_retry and (port.sof_pending is not None or self.head_eligible(port)):
             self.fail(f"port {port.index + 1}: a retry of {waiting_retry[0].split.name} meets periodic work "
@@ -653,6 +704,13 @@ class Model:
         if port.stopped:
             return
         head = self.head_entry(port)
+        if head is not None and head.arrival + 1 <= self.seq <= head.arrival + 2 and head.split.race:
+            tick_time = self.tick_into(head.arrival + 3, time)
+            if tick_time is None or abs(tick_time - time) >= self.race_margin(port):
+                self.fail(f"port {port.index + 1}: {head.split.name} has race=1 but its lane comes free clear of "
+                          "the tick into a+3")
+            self.race_start(port, head, time)
+            return
         if head is not None and head.arrival + 1 <= self.seq <= head.arrival + 2:
             bit = self.frame_bit(time)
             if abs(bit - PERIODIC_LAST_BIT) * usb.FS_BIT < port.lane_abs + BASE_MARGIN:
@@ -1317,7 +1375,7 @@ class Model:
             self.fail(f"the steps before reach {self.t / 1000:.2f} us (+-{self.unc / 1000:.2f}), "
                       f"past {time / 1000:.2f} us")
         self.advance(self.t)
-        self.emit(P.OP_UNTIL, 0, [int(time)], time - self.t, kind="wait")
+        self.emit(P.OP_UNTIL, 0, [int(round(time))], time - self.t, kind="wait")
         self.t = time
         self.unc = 0.0
         self.epoch += 1
@@ -1848,6 +1906,8 @@ class Model:
                 answer = self.aging_branch(cmd, port, split)
                 self.advance(end)
                 return answer
+            if any(e.split.race for e in port.live_entries() if e.key == split.key()):
+                return self.race_lookup(cmd, port, split, tick, lookup, end)
             self.tick_free(cmd, port, split)
             entry = next(e for e in port.live_entries() if e.key == split.key())
             cycles = cmd.int("cycles")
@@ -1884,6 +1944,26 @@ class Model:
             xact.buffer.uncertain = True
         self.advance(end)
         return Answer(P.EXP_EITHER, answer.data, answer.cls, other=usb.handshake(usb.PID_NYET))
+
+    def race_lookup(self, cmd, port, split, tick, lookup, end):
+        """A lookup just after the lost tick into a+3 of an entry given race=1. If its token began before the tick
+        the entry is running and the answer is NYET, otherwise it is late and the answer is ERR."""
+        if cmd.int("cycles") + ANSWER_CYCLES_FIRST - ANSWER_TICK_MARGIN < 1:
+            cmd.fail("a lookup about an entry given race=1 is placed after the lost tick")
+        self.advance(tick + 1.0)
+        live = [e for e in port.live_entries() if e.key == split.key()]
+        if len(live) != 1 or live[0].result != "EITHER" or live[0].arrival + 3 != self.seq:
+            cmd.fail("the lookup is modelled for one entry of the key that races this tick")
+        entry = live[0]
+        optional = entry.either[0]
+        if lookup + HOST_STEP_MARGIN > optional.end - optional.abs_unc:
+            cmd.fail(f"the lookup may meet the end of {entry.split.name}'s transaction")
+        entry.last_answer = handshake_answer(usb.PID_NYET, P.CLASS_CSPLIT)
+        entry.last_answer_seq = self.seq
+        self.answer_entry = entry.split.tag
+        self.advance(end)
+        return Answer(P.EXP_IF_RAN, usb.handshake(usb.PID_NYET), P.CLASS_CSPLIT, other=usb.handshake(usb.PID_ERR),
+                      ran=optional)
 
     def aging_branch(self, cmd, port, split):
         """A lookup at the lost tick that ages the first of an entry's two unserved segments. Chosen before
