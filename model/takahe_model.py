@@ -43,10 +43,12 @@ ALIGN_MARGIN = 200.0
 RELEASE_MARGIN = 500.0
 RESTART_TIME = 600.0
 
-# the tick reaches the lanes about 6.5 clk_core cycles after the receive FIFO takes a SOF's end word
-# (the pointer synchronizer, packet_rx, the timer and the stage to the lanes); an aligned SOF keeps at
-# least a bit time (10 cycles) from every byte boundary, so a few cycles of change here are harmless
-SOF_TICK_LATENCY = 6.5 * usb.T_CORE
+# the tick reaches the lanes 5.5 clk_core cycles on average after the clk_utmi edge at which the receive
+# FIFO takes a SOF's end word (the pointer synchronizer, packet_rx, the timer and the stages to the lanes),
+# so it lies at the clk_core edge nearest to that point. The testbench times every tick into a+3 from it,
+# so a change of the RTL's latency must be made here. An aligned SOF keeps at least a bit time (10 cycles)
+# from every byte boundary, so the data split does not depend on it to the cycle.
+SOF_TICK_LATENCY = 5.5 * usb.T_CORE
 
 # a placed complete-split's answer is chosen from 5 to 8 clk_core cycles after the placed point, because the
 # token starts at the next clk_utmi edge and the byte crosses into the core in 5 or 6 cycles; a tick in the
@@ -141,6 +143,8 @@ class ClassicXact:
         self.batch = None
         self.on_end = None
         self.buffer = None
+        self.entry = None
+        self.late = False
 
 
 class Split:
@@ -181,6 +185,10 @@ class Split:
         self.unasked = get("segments") == "none"
         if self.unasked and not (self.periodic and self.dir_in):
             cmd.fail("segments=none is given to a periodic IN")
+        self.fill = cmd.int("fill") & 0xFF if cmd.has("fill") else inherit.get("fill")
+        self.race = cmd.get("race") == "1"
+        if self.race and not (self.periodic and self.dir_in and self.dev[0].kind == "data"):
+            cmd.fail("race=1 is given to a periodic IN that the device answers with data")
         self.tag = 0
 
     def key(self):
@@ -203,6 +211,8 @@ class Split:
         return {"out": usb.PID_OUT, "in": usb.PID_IN, "setup": usb.PID_SETUP}[self.token_name]
 
     def device_data(self, attempt, length):
+        if self.fill is not None:
+            return [self.fill] * length
         return usb.Lfsr(self.dev_seed + 977 * attempt).bytes(length)
 
 
@@ -266,6 +276,7 @@ class Entry:
         self.settled = False
         self.lost = False
         self.follow = None
+        self.deadline = None
 
 
 class Answer:
@@ -323,6 +334,7 @@ class Port:
         self.underruns = []
         self.rr = 0
         self.served_counter = 0
+        self.race_until = 0.0
 
     def ring_used(self):
         return sum(words for _, words in self.ring)
@@ -362,6 +374,8 @@ class Model:
         self.last_tick = None
         self.frame_start = None
         self.lost_generation = 0
+        self.tick_ref = None
+        self.answer_entry = 0
         self.lane_trigger = (HOST_STEP_MARGIN, HOST_STEP_MARGIN, 0)
         self.epoch = 0
         self.tick_abs = 0.0
@@ -445,6 +459,19 @@ class Model:
     def lost_period(self):
         return LOST_SOF_CYCLES * usb.T_CORE
 
+    def tick_offset(self, rxgap, lost):
+        """From the clk_utmi edge that samples a SOF's last byte to the tick that reaches the lanes, after
+        `lost` further ticks made for missing SOFs."""
+        return rxgap * usb.T_UTMI + SOF_TICK_LATENCY + lost * LOST_SOF_CYCLES * usb.T_CORE
+
+    def tick_into(self, seq, time):
+        """Time of the tick that brings the sequence to `seq`, from the scheduled SOFs and the lost-SOF rule."""
+        count = seq - self.seq
+        if count < 1 or not self.synced:
+            return None
+        ticks = self.ticks_between(self.last_tick, max(time, self.last_tick) + (count + 1) * self.lost_period())
+        return ticks[count - 1] if len(ticks) >= count else None
+
     def ticks_between(self, start, finish):
         """Tick times in (start, finish), from the scheduled SOFs and the lost-SOF rule."""
         if not self.synced:
@@ -462,9 +489,13 @@ class Model:
             last = nxt
         return ticks
 
-    def tick(self, time, frame=None):
+    def tick(self, time, frame=None, tag=0):
         lost = frame is None
         self.advance(time)
+
+        # the SOF that times this tick, and the lost-SOF ticks since it
+        sof_tag, count, rxgap = self.tick_ref if lost else (tag, -1, self.anchor_rxgap)
+        self.tick_ref = (sof_tag, count + 1, rxgap)
         if lost:
             self.uframe += 1
             if self.uframe == 8:
@@ -493,6 +524,12 @@ class Model:
         self.push_event(time + self.lost_period(), "lost", self.lost_generation)
         if self.frame_tick:
             self.frame_start = time
+
+        # the tick into a+3 of each entry, as the testbench times it
+        for port in self.ports:
+            for entry in port.entries:
+                if entry.deadline is None and entry.arrival + 3 == self.seq:
+                    entry.deadline = self.tick_ref
         for port in self.ports:
             self.tick_port(port, time, lost)
         self.note_hc(time, LOST_TICK_MARGIN if lost else TICK_MARGIN)
@@ -525,10 +562,19 @@ class Model:
                 self.retire(port, entry)
                 continue
             if entry.state == "QUEUED" and entry.arrival + 3 <= seq:
-                if port.lane_busy and abs(port.lane_free - time) < margin + port.lane_abs \
-                        and self.head_entry(port) is entry and not entry.settled:
+                near = port.lane_busy and abs(port.lane_free - time) < margin + port.lane_abs \
+                    and self.head_entry(port) is entry
+                racing = abs(port.lane_free - time) < self.race_margin(port) and self.head_entry(port) is entry
+                if entry.split.race and racing:
+                    self.race_start(port, entry, port.lane_free)
+                    continue
+                if entry.split.race:
+                    self.fail(f"port {port.index + 1}: {entry.split.name} has race=1 but goes late clear of the "
+                              f"tick at {time / 1000:.1f} us")
+                if near and not entry.settled:
                     self.fail(f"port {port.index + 1}: {entry.split.name} may start or go late at the tick "
                               f"at {time / 1000:.1f} us")
+                self.late_xact(port, entry, time)
                 entry.state = "FINISHED"
                 entry.result = "ERR"
                 entry.result_seq = seq
@@ -542,6 +588,44 @@ class Model:
             port.sof_pending = (self.frame, False)
         trigger = (None, self.tick_abs, None) if lost else (TICK_MARGIN, self.tick_abs, self.epoch)
         self.push_event(time + LANE_REACTION, "lane", (port.index, trigger))
+
+    def late_xact(self, port, entry, time):
+        """The transaction of an entry gone late, which the lane must never run. It is listed, never expected,
+        so that the testbench can name the entry if the lane runs it all the same."""
+        split = entry.split
+        xact = ClassicXact(port.index, KIND_PERIODIC, ("periodic",) + entry.key, split.tag, optional=True)
+        self.attempt_items(port, split, xact, time, split.dev[0], 0, entry.data)
+        xact.late = True
+        xact.entry = entry
+        xact.group = port.xacts[-1].group if port.xacts else 0
+        xact.index = len(port.xacts)
+        xact.start = time
+        port.xacts.append(xact)
+
+    def race_margin(self, port):
+        return port.lane_abs + self.tick_abs + LOST_TICK_MARGIN + BASE_MARGIN
+
+    def race_start(self, port, entry, start):
+        """An entry given race=1 whose lane comes free about at the tick into a+3: its transaction may start
+        before the tick or go late, so it is optional, and every complete-split follows what the bus shows."""
+        split = entry.split
+        optional = ClassicXact(port.index, KIND_PERIODIC, ("periodic",) + entry.key, split.tag, optional=True)
+        outcome = self.attempt_items(port, split, optional, start, split.dev[0], 0, entry.data)
+        self.close_batch(port)
+        margin = self.race_margin(port)
+        optional.entry = entry
+        optional.group = self.new_group(port)
+        optional.index = len(port.xacts)
+        optional.start = start
+        optional.unc = margin + DRIFT * (optional.end - start)
+        optional.abs_unc = optional.unc
+        port.xacts.append(optional)
+        entry.state = "FINISHED"
+        entry.result = "EITHER"
+        entry.result_seq = entry.arrival + 3
+        pid = usb.PID_DATA0 if split.et == usb.ET_ISO else outcome["pid"]
+        entry.either = (optional, usb.data_packet(pid, outcome["data"]))
+        port.race_until = optional.end + optional.abs_unc + LANE_GAP_BITS * usb.FS_BIT
 
     def retire(self, port, entry):
         if not entry.retired:
@@ -605,6 +689,9 @@ class Model:
     def lane_decide(self, port, time):
         if port.lane_busy or not port.runnable() or not self.started:
             return
+        if time < port.race_until and (port.sof_pending is not None or self.head_eligible(port) or
+                                       any(b.state == "PENDING" or b.retry for b in port.buffers)):
+            self.fail(f"port {port.index + 1}: the lane's next start depends on whether an entry given race=1 ran")
         waiting_retry = [b for b in port.buffers if b.state == "RUNNING" and b.retry]
         if waiting_retry and (port.sof_pending is not None or self.head_eligible(port)):
             self.fail(f"port {port.index + 1}: a retry of {waiting_retry[0].split.name} meets periodic work "
@@ -617,6 +704,13 @@ class Model:
         if port.stopped:
             return
         head = self.head_entry(port)
+        if head is not None and head.arrival + 1 <= self.seq <= head.arrival + 2 and head.split.race:
+            tick_time = self.tick_into(head.arrival + 3, time)
+            if tick_time is None or abs(tick_time - time) >= self.race_margin(port):
+                self.fail(f"port {port.index + 1}: {head.split.name} has race=1 but its lane comes free clear of "
+                          "the tick into a+3")
+            self.race_start(port, head, time)
+            return
         if head is not None and head.arrival + 1 <= self.seq <= head.arrival + 2:
             bit = self.frame_bit(time)
             if abs(bit - PERIODIC_LAST_BIT) * usb.FS_BIT < port.lane_abs + BASE_MARGIN:
@@ -880,6 +974,7 @@ class Model:
         entry.state = "RUNNING"
         xact = ClassicXact(port.index, KIND_PERIODIC, ("periodic",) + entry.key, split.tag)
         outcome = self.attempt_items(port, split, xact, time, split.dev[0], 0, entry.data)
+        xact.entry = entry
         entry.xact = xact
         if entry.open:
             entry.stream_item = outcome["data_item"]
@@ -1280,7 +1375,7 @@ class Model:
             self.fail(f"the steps before reach {self.t / 1000:.2f} us (+-{self.unc / 1000:.2f}), "
                       f"past {time / 1000:.2f} us")
         self.advance(self.t)
-        self.emit(P.OP_UNTIL, 0, [int(time)], time - self.t, kind="wait")
+        self.emit(P.OP_UNTIL, 0, [int(round(time))], time - self.t, kind="wait")
         self.t = time
         self.unc = 0.0
         self.epoch += 1
@@ -1300,7 +1395,8 @@ class Model:
     def cmd_sync(self, cmd):
         self.advance(self.t)
         self.drain()
-        recent = [x for port in self.ports for x in port.xacts[port.past:] if x.end + x.abs_unc >= self.t - 1.0]
+        recent = [x for port in self.ports for x in port.xacts[port.past:]
+                  if x.end + x.abs_unc >= self.t - 1.0 and not x.late]
         finish = max([self.t] + [x.end for x in recent])
         counts = [sum(1 for x in port.xacts if not x.optional) for port in self.ports]
         for port in self.ports:
@@ -1355,7 +1451,7 @@ class Model:
         if aligned is not None and (held or err is not None):
             cmd.fail("an aligned SOF must be taken")
         if err is None and not held:
-            self.tick(aligned if aligned is not None else end + 12 * usb.T_CORE, frame)
+            self.tick(aligned if aligned is not None else end + 12 * usb.T_CORE, frame, tag)
             if self.frame_tick:
                 packet = next(op for op in reversed(self.host_ops) if op["code"] == P.OP_PKT)
                 packet["words"][2] |= P.PKT_FRAME_START << 16
@@ -1437,6 +1533,7 @@ class Model:
             self.fail(f"{split.name}: a start at the tick is modelled for an IN with data")
         optional = ClassicXact(port.index, KIND_PERIODIC, ("periodic",) + head.key, split.tag, optional=True)
         outcome = self.attempt_items(port, split, optional, lane_free, split.dev[0], 0, head.data)
+        optional.entry = head
         optional.group = self.new_group(port)
         optional.index = len(port.xacts)
         optional.start = lane_free
@@ -1684,6 +1781,7 @@ class Model:
         if err == "extra":
             packets[1].append(cmd.int("byte", 0x00))
         self.advance(self.t)
+        self.answer_entry = 0
         port = self.ports[split.port]
         placed = self.place_lookup(cmd) if cmd.has("align") else None
         race = (split.port,) + self.race_window(port, self.t)
@@ -1711,6 +1809,8 @@ class Model:
             self.advance(end)
             answer = Answer(P.EXP_NONE) if held else self.complete_split(split, err, end, cmd)
         self.check_expect(cmd, answer)
+        if split.periodic and answer.kind != P.EXP_NONE and self.answer_entry:
+            self.emit(P.OP_ENTRY, 0, [self.answer_entry])
         cut = self.read_cut(cmd, "cutanswer")
         timed = self.read_timed_cut(cmd)
         if timed:
@@ -1749,7 +1849,7 @@ class Model:
             tick = self.last_tick + self.lost_period()
             if any(self.last_tick + 1.0 < s < tick + 5000.0 for s in self.prescan_sofs):
                 cmd.fail("a SOF is scheduled before the lost tick")
-            offset = (self.anchor_rxgap * usb.T_UTMI + SOF_TICK_LATENCY + (LOST_SOF_CYCLES + 1 + cycles) * usb.T_CORE)
+            offset = self.tick_offset(self.anchor_rxgap, 1) + cycles * usb.T_CORE
             lookup = self.anchor + offset
             word0, word1, xact = P.ALIGN_TO_ANCHOR, int(round(offset * 1000)), None
         else:
@@ -1806,6 +1906,8 @@ class Model:
                 answer = self.aging_branch(cmd, port, split)
                 self.advance(end)
                 return answer
+            if any(e.split.race for e in port.live_entries() if e.key == split.key()):
+                return self.race_lookup(cmd, port, split, tick, lookup, end)
             self.tick_free(cmd, port, split)
             entry = next(e for e in port.live_entries() if e.key == split.key())
             cycles = cmd.int("cycles")
@@ -1843,6 +1945,26 @@ class Model:
         self.advance(end)
         return Answer(P.EXP_EITHER, answer.data, answer.cls, other=usb.handshake(usb.PID_NYET))
 
+    def race_lookup(self, cmd, port, split, tick, lookup, end):
+        """A lookup just after the lost tick into a+3 of an entry given race=1. If its token began before the tick
+        the entry is running and the answer is NYET, otherwise it is late and the answer is ERR."""
+        if cmd.int("cycles") + ANSWER_CYCLES_FIRST - ANSWER_TICK_MARGIN < 1:
+            cmd.fail("a lookup about an entry given race=1 is placed after the lost tick")
+        self.advance(tick + 1.0)
+        live = [e for e in port.live_entries() if e.key == split.key()]
+        if len(live) != 1 or live[0].result != "EITHER" or live[0].arrival + 3 != self.seq:
+            cmd.fail("the lookup is modelled for one entry of the key that races this tick")
+        entry = live[0]
+        optional = entry.either[0]
+        if lookup + HOST_STEP_MARGIN > optional.end - optional.abs_unc:
+            cmd.fail(f"the lookup may meet the end of {entry.split.name}'s transaction")
+        entry.last_answer = handshake_answer(usb.PID_NYET, P.CLASS_CSPLIT)
+        entry.last_answer_seq = self.seq
+        self.answer_entry = entry.split.tag
+        self.advance(end)
+        return Answer(P.EXP_IF_RAN, usb.handshake(usb.PID_NYET), P.CLASS_CSPLIT, other=usb.handshake(usb.PID_ERR),
+                      ran=optional)
+
     def aging_branch(self, cmd, port, split):
         """A lookup at the lost tick that ages the first of an entry's two unserved segments. Chosen before
         the tick, the answer is MDATA with that segment, whose late serve keeps the entry whole, so the next
@@ -1859,6 +1981,7 @@ class Model:
                 unserved[0].seq + 4 != after or unserved[1].seq + 4 <= after:
             cmd.fail("aging=1 needs a finished IN entry with two exact segments left, the first aging at this tick")
         first, final = unserved
+        self.answer_entry = entry.split.tag
         pid = usb.PID_DATA0 if split.et == usb.ET_ISO else entry.result_pid
         for segment in unserved:
             segment.served = True
@@ -1898,6 +2021,7 @@ class Model:
         if not live:
             return handshake_answer(usb.PID_ERR, cls)
         entry = min(live, key=lambda e: e.order)
+        self.answer_entry = entry.split.tag
         if entry.follow is not None:
             data, other, seq = entry.follow
             if seq != self.seq:
@@ -2381,8 +2505,17 @@ class Model:
                     port_image["items"].append(item.encode(image))
                 key = zlib.crc32(repr(xact.order_key).encode()) & 0xFFFFFF
                 flags = P.XACT_OPTIONAL if xact.optional else 0
+                deadline = [0, 0, 0]
+                if xact.kind == KIND_PERIODIC:
+                    flags |= P.XACT_PERIODIC | (P.XACT_LATE if xact.late else 0)
+                    name = xact.entry.split.name.encode()[:255] if xact.entry else b""
+                    deadline[2] = image.add_bytes(name) | (len(name) << 24)
+                    if xact.entry is not None and xact.entry.deadline is not None:
+                        sof_tag, lost, rxgap = xact.entry.deadline
+                        deadline[0] = sof_tag | P.XACT_DEADLINE
+                        deadline[1] = int(round(self.tick_offset(rxgap, lost) * 1000))
                 port_image["xacts"].append([xact.group, first | (len(xact.items) << 16), key | (flags << 24),
-                                            xact.tag])
+                                            xact.tag] + deadline)
         watchdog = self.end_time / 1000.0 * 1.5 + 500.0
         return image.write(path, watchdog, note)
 
