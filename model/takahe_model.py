@@ -43,10 +43,10 @@ ALIGN_MARGIN = 200.0
 RELEASE_MARGIN = 500.0
 RESTART_TIME = 600.0
 
-# the tick reaches the lanes about 6.5 clk_core cycles after the receive FIFO takes a SOF's end word
+# the tick reaches the lanes about 9.5 clk_core cycles after the receive FIFO takes a SOF's end word
 # (the pointer synchronizer, packet_rx, the timer and the stage to the lanes); an aligned SOF keeps at
 # least a bit time (10 cycles) from every byte boundary, so a few cycles of change here are harmless
-SOF_TICK_LATENCY = 6.5 * usb.T_CORE
+SOF_TICK_LATENCY = 9.5 * usb.T_CORE
 
 # a placed complete-split's answer is chosen from 5 to 8 clk_core cycles after the placed point, because the
 # token starts at the next clk_utmi edge and the byte crosses into the core in 5 or 6 cycles; a tick in the

@@ -4,6 +4,7 @@ module port_scheduler (
   input  logic            scan_en,
   input  logic            lane_clear,
 
+  input  logic            early_tick,
   input  logic            uframe_tick,
   input  logic [2:0]      uframe,
   input  logic [3:0]      uframe_seq,
@@ -72,7 +73,9 @@ module port_scheduler (
 
   logic        bus_usable;
   logic        may_start;
+  logic [1:0]  ticks_ahead;
   logic [3:0]  head_age;
+  logic [3:0]  head_age_early;
   logic        head_late;
   logic        head_eligible;
   logic [3:0]  np_slow;
@@ -139,10 +142,21 @@ module port_scheduler (
   assign bus_usable = port_enabled && !port_suspended;
   assign may_start = bus_usable && !stop_request && !request_hold;
 
+  // ticks announced by the early copy and not yet arrived
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ticks_ahead <= '0;
+    else
+      ticks_ahead <= ticks_ahead + {1'b0, early_tick} - {1'b0, uframe_tick};
+  end
+
   // periodic head: eligible in microframes a+1 and a+2, late from a+3
+  // a head that the coming tick makes late is held back from the early tick on, because its token
+  // could no longer begin before that tick and its take would land after the late answer
   assign head_age = uframe_seq - per_head_arrival;
+  assign head_age_early = head_age + {2'b00, ticks_ahead} + {3'd0, early_tick};
   assign head_late = per_head_valid && (head_age >= 4'd3);
-  assign head_eligible = per_head_valid && ((head_age == 4'd1) || (head_age == 4'd2));
+  assign head_eligible = per_head_valid && ((head_age == 4'd1) || (head_age == 4'd2)) && (head_age_early <= 4'd2);
 
   // end-of-frame guard per buffer speed
   assign np_slow = np_lowspeed | {4{port_lowspeed}};
@@ -264,5 +278,9 @@ module port_scheduler (
       end
     end
   end
+
+  // a tick follows every early tick, and at most two are ever announced at once
+  a_ticks_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (ticks_ahead != 2'd3) && !(uframe_tick && (ticks_ahead == 2'd0)));
 
 endmodule

@@ -97,6 +97,7 @@ module takahe_mtt #(
   logic [2:0]       uframe;
   logic [10:0]      frame;
   logic             timer_synced;
+  logic [3:0]       port_early_tick;
   logic [3:0]       port_uframe_tick;
   logic [3:0][2:0]  port_uframe;
   logic [3:0][10:0] port_frame;
@@ -279,6 +280,7 @@ module takahe_mtt #(
     .uframe           (uframe),
     .frame            (frame),
     .synced           (timer_synced),
+    .port_early_tick  (port_early_tick),
     .port_uframe_tick (port_uframe_tick),
     .port_uframe      (port_uframe),
     .port_frame       (port_frame),
@@ -485,6 +487,7 @@ module takahe_mtt #(
       .clk            (clk_core),
       .rst_n          (core_rst_n),
       .scan_en        (scan_en),
+      .early_tick     (port_early_tick[p]),
       .uframe_tick    (port_uframe_tick[p]),
       .uframe_seq     (port_uframe_seq[p]),
       .uframe         (port_uframe[p]),

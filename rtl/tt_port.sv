@@ -8,6 +8,7 @@ module tt_port #(
   /* verilator lint_on SYNCASYNCNET */
   input  logic                scan_en,
 
+  input  logic                early_tick,
   input  logic                uframe_tick,
   input  logic [3:0]          uframe_seq,
   input  logic [2:0]          uframe,
@@ -71,6 +72,7 @@ module tt_port #(
   } request_state_t;
 
   // timer stage shared by tables and lane
+  logic        early_q;
   logic        tick_q;
   logic [3:0]  seq_q;
   logic [2:0]  uframe_q;
@@ -79,12 +81,14 @@ module tt_port #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      early_q <= 1'b0;
       tick_q <= 1'b0;
       seq_q <= '0;
       uframe_q <= '0;
       frame_q <= '0;
       synced_q <= 1'b0;
     end else begin
+      early_q <= early_tick;
       tick_q <= uframe_tick;
       seq_q <= uframe_seq;
       uframe_q <= uframe;
@@ -354,6 +358,7 @@ module tt_port #(
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .lane_clear       (lane_clear),
+    .early_tick       (early_q),
     .uframe_tick      (tick_q),
     .uframe           (uframe_q),
     .uframe_seq       (seq_q),
