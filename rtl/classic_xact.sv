@@ -7,6 +7,7 @@ module classic_xact #(
   input  logic            port_lowspeed,
   input  logic            flush,
   input  logic            lane_clear,
+  input  logic            early_tick,
   input  logic            uframe_tick,
   input  logic [1:0]      uframe_slot,
   input  logic [10:0]     frame,
@@ -20,6 +21,7 @@ module classic_xact #(
   input  logic [1:0]      cmd_index,
   input  logic            cmd_first,
   input  logic            cmd_final,
+  input  logic            cmd_last_uframe,
   output logic            busy,
   output logic            resting,
   output logic            running,
@@ -129,6 +131,8 @@ module classic_xact #(
   logic        is_iso;
   logic        slow;
   logic        final_attempt;
+  logic        start_last;
+  logic        start_late;
   logic        streaming;
   logic [3:0]  follow_index;
   logic        follow_open;
@@ -212,6 +216,11 @@ module classic_xact #(
   assign busy = (state != S_IDLE);
   assign bit_cycles = slow ? 10'd80 : 10'd10;
 
+  // a periodic start that an early tick finds in its entry's last microframe could not begin before
+  // the tick, so it ends as a drop. The ticks count from the command, which covers a long wait for the line.
+  assign start_late = early_tick && ((state == S_IDLE) ? (cmd_periodic && cmd_last_uframe)
+                                                       : ((state == S_TOKEN) && (step == 2'd0) && is_periodic && start_last));
+
   // under a flush the rest counts only once the device's answer is over, and its J bit
   // ends within half a bit of the receiver's last sample
   assign resting = (state == S_REST) && !answer_window
@@ -260,6 +269,7 @@ module classic_xact #(
       is_periodic <= 1'b0;
       slow <= 1'b0;
       final_attempt <= 1'b0;
+      start_last <= 1'b0;
       streaming <= 1'b0;
       follow_open <= 1'b0;
       follow_lost <= 1'b0;
@@ -409,10 +419,11 @@ module classic_xact #(
             slow <= port_lowspeed || (per_head_lowspeed && !per_head_iso);
             follow_open <= per_head_open;
             follow_lost <= 1'b0;
-            streaming <= cmd_periodic && !per_head_in && per_head_open;
+            streaming <= cmd_periodic && !start_late && !per_head_in && per_head_open;
+            start_last <= cmd_last_uframe || early_tick;
             per_take <= 1'b1;
-            running <= cmd_periodic;
-            if (cmd_drop) begin
+            running <= cmd_periodic && !start_late;
+            if (cmd_drop || start_late) begin
               result <= RESULT_ERR;
               failed <= 1'b1;
               state <= S_REPORT;
@@ -440,7 +451,13 @@ module classic_xact #(
         S_TOKEN: begin
           case (step)
             2'd0: begin
-              if (line_free && !se_tx_valid) begin
+              start_last <= start_last || early_tick;
+              if (start_late) begin
+                result <= RESULT_ERR;
+                failed <= 1'b1;
+                running <= 1'b0;
+                state <= S_REPORT;
+              end else if (line_free && !se_tx_valid) begin
                 se_tx_start <= 1'b1;
                 se_tx_lowspeed <= slow;
                 se_tx_pre <= slow && !port_lowspeed && !is_keepalive;

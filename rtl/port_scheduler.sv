@@ -46,6 +46,7 @@ module port_scheduler (
   output logic [1:0]      cmd_index,
   output logic            cmd_first,
   output logic            cmd_final,
+  output logic            cmd_last_uframe,
   output logic            retry_pending
 );
 
@@ -78,6 +79,7 @@ module port_scheduler (
   logic [3:0]  head_age_early;
   logic        head_late;
   logic        head_eligible;
+  logic        head_last_uframe;
   logic [3:0]  np_slow;
   logic [3:0]  np_fits;
   logic [6:0]  np_twice;
@@ -157,6 +159,7 @@ module port_scheduler (
   assign head_age_early = head_age + {2'b00, ticks_ahead} + {3'd0, early_tick};
   assign head_late = per_head_valid && (head_age >= 4'd3);
   assign head_eligible = per_head_valid && ((head_age == 4'd1) || (head_age == 4'd2)) && (head_age_early <= 4'd2);
+  assign head_last_uframe = (head_age_early == 4'd2);
 
   // end-of-frame guard per buffer speed
   assign np_slow = np_lowspeed | {4{port_lowspeed}};
@@ -207,6 +210,7 @@ module port_scheduler (
       cmd_index <= '0;
       cmd_first <= 1'b0;
       cmd_final <= 1'b0;
+      cmd_last_uframe <= 1'b0;
     end else begin
       cmd_sof <= 1'b0;
       cmd_keepalive <= 1'b0;
@@ -250,6 +254,7 @@ module port_scheduler (
           cmd_drop <= 1'b1;
         end else if (head_eligible && may_start && periodic_room) begin
           cmd_periodic <= 1'b1;
+          cmd_last_uframe <= head_last_uframe;
         end else if (retry_pending && (stop_request || retry_cleared)) begin
           cmd_abandon <= 1'b1;
           cmd_index <= retry_index;

@@ -192,6 +192,7 @@ module tt_port #(
   logic [1:0]      cmd_index;
   logic            cmd_first;
   logic            cmd_final;
+  logic            cmd_last_uframe;
   logic            cmd_any;
   logic            retry_pending;
   logic            xact_busy;
@@ -394,6 +395,7 @@ module tt_port #(
     .cmd_index        (cmd_index),
     .cmd_first        (cmd_first),
     .cmd_final        (cmd_final),
+    .cmd_last_uframe  (cmd_last_uframe),
     .retry_pending    (retry_pending)
   );
 
@@ -406,6 +408,7 @@ module tt_port #(
     .port_lowspeed       (lane_port_lowspeed),
     .flush               (reset_pending),
     .lane_clear          (lane_clear),
+    .early_tick          (early_q),
     .uframe_tick         (tick_q),
     .uframe_slot         (seq_q[1:0]),
     .frame               (frame_q),
@@ -418,6 +421,7 @@ module tt_port #(
     .cmd_index           (cmd_index),
     .cmd_first           (cmd_first),
     .cmd_final           (cmd_final),
+    .cmd_last_uframe     (cmd_last_uframe),
     .busy                (xact_busy),
     .resting             (xact_resting),
     .running             (lane_running),
