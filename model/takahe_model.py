@@ -43,12 +43,12 @@ ALIGN_MARGIN = 200.0
 RELEASE_MARGIN = 500.0
 RESTART_TIME = 600.0
 
-# the tick reaches the lanes 5.5 clk_core cycles on average after the clk_utmi edge at which the receive
+# the tick reaches the lanes 8.5 clk_core cycles on average after the clk_utmi edge at which the receive
 # FIFO takes a SOF's end word (the pointer synchronizer, packet_rx, the timer and the stages to the lanes),
 # so it lies at the clk_core edge nearest to that point. The testbench times every tick into a+3 from it,
 # so a change of the RTL's latency must be made here. An aligned SOF keeps at least a bit time (10 cycles)
 # from every byte boundary, so the data split does not depend on it to the cycle.
-SOF_TICK_LATENCY = 5.5 * usb.T_CORE
+SOF_TICK_LATENCY = 8.5 * usb.T_CORE
 
 # a placed complete-split's answer is chosen from 5 to 8 clk_core cycles after the placed point, because the
 # token starts at the next clk_utmi edge and the byte crosses into the core in 5 or 6 cycles; a tick in the

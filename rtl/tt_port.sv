@@ -8,6 +8,7 @@ module tt_port #(
   /* verilator lint_on SYNCASYNCNET */
   input  logic                scan_en,
 
+  input  logic                early_tick,
   input  logic                uframe_tick,
   input  logic [3:0]          uframe_seq,
   input  logic [2:0]          uframe,
@@ -71,6 +72,7 @@ module tt_port #(
   } request_state_t;
 
   // timer stage shared by tables and lane
+  logic        early_q;
   logic        tick_q;
   logic [3:0]  seq_q;
   logic [2:0]  uframe_q;
@@ -79,12 +81,14 @@ module tt_port #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      early_q <= 1'b0;
       tick_q <= 1'b0;
       seq_q <= '0;
       uframe_q <= '0;
       frame_q <= '0;
       synced_q <= 1'b0;
     end else begin
+      early_q <= early_tick;
       tick_q <= uframe_tick;
       seq_q <= uframe_seq;
       uframe_q <= uframe;
@@ -188,6 +192,7 @@ module tt_port #(
   logic [1:0]      cmd_index;
   logic            cmd_first;
   logic            cmd_final;
+  logic            cmd_last_uframe;
   logic            cmd_any;
   logic            retry_pending;
   logic            xact_busy;
@@ -354,6 +359,7 @@ module tt_port #(
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .lane_clear       (lane_clear),
+    .early_tick       (early_q),
     .uframe_tick      (tick_q),
     .uframe           (uframe_q),
     .uframe_seq       (seq_q),
@@ -389,6 +395,7 @@ module tt_port #(
     .cmd_index        (cmd_index),
     .cmd_first        (cmd_first),
     .cmd_final        (cmd_final),
+    .cmd_last_uframe  (cmd_last_uframe),
     .retry_pending    (retry_pending)
   );
 
@@ -401,6 +408,7 @@ module tt_port #(
     .port_lowspeed       (lane_port_lowspeed),
     .flush               (reset_pending),
     .lane_clear          (lane_clear),
+    .early_tick          (early_q),
     .uframe_tick         (tick_q),
     .uframe_slot         (seq_q[1:0]),
     .frame               (frame_q),
@@ -413,6 +421,7 @@ module tt_port #(
     .cmd_index           (cmd_index),
     .cmd_first           (cmd_first),
     .cmd_final           (cmd_final),
+    .cmd_last_uframe     (cmd_last_uframe),
     .busy                (xact_busy),
     .resting             (xact_resting),
     .running             (lane_running),
