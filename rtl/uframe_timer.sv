@@ -86,7 +86,7 @@ module uframe_timer (
   always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n)
       held_frame <= '0;
-    else
+    else if (sof_valid)
       held_frame <= sof_frame;
   end
 
