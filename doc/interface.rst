@@ -890,7 +890,11 @@ Order
    buffer starts, until its attempts are used up or a Stop_TT, or a Clear_TT_Buffer
    with its key, ends the retries. The host budgets periodic transactions
    (reference presentation, slides 26 to 29), so periodic starts have no guard but
-   the 10% cut-off, and an entry held back by it may become late.
+   the 10% cut-off and the tick into a+3, and an entry held back by either may become
+   late. Each lane learns of a tick 3 clk_core cycles before it, and from then on it
+   starts no entry that the tick makes late, also one already chosen that still
+   waits for the idle line. Such an entry finishes as late. A token that does begin
+   does so at least 2 cycles before the tick.
 
    Nothing starts on the classic bus in the clk_core cycle of a microframe tick.
    From the accept of a TT request to its ``hc_ttreq_done`` the lane of the

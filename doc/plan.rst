@@ -147,7 +147,10 @@ A translator instance ``tt_port`` contains ``periodic_table``, ``np_buffers``,
 parts are placed apart, the tables near the matcher and the serial engine near its
 transceiver pins, and every path between them is registered at both ends. The microframe
 tick and the frame number reach all four lanes through the same number of register
-stages, so every port starts a microframe in the same core cycle.
+stages, so every port starts a microframe in the same core cycle. The timer holds each
+SOF or lost-SOF event for 3 cycles before it counts, and sends the undelayed event to
+the lanes as an early tick, so that a lane can leave alone a periodic start whose token
+would reach the bus only after the tick that makes its entry late.
 
 
 Clocks, resets and modes
