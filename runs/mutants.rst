@@ -168,7 +168,9 @@ The table gives the first run that failed in each copy, with its first failing l
    * - ``command_while_busy``
      - ``a_command_idle``
      - ``bulk_control``: ``[5892000] %Error: classic_xact.sv:806: Assertion failed in
-       takahe_mtt_tb.dut.g_port[0].u_tt_port.u_xact.a_command_idle``
+       takahe_mtt_tb.dut.g_port[0].u_tt_port.u_xact.a_command_idle``. The patch was
+       brought to the scheduler of release 1.4 and fails again, in ``workload``:
+       ``[24450000] %Error: classic_xact.sv:1471: Assertion failed``
 
 Limits
 ------
