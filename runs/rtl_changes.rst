@@ -274,7 +274,7 @@ Found with the mends and not changed, because no fault of release 1.3 calls for 
 
 - A periodic start decided in the last three cycles before the tick into a+3 puts its
   token on the bus just after that tick. Its entry answers ERR for up to four cycles
-  and then NYET or its data.
+  and then NYET or its data. Release 1.4 mends this.
 - A Reset_TT whose lane clear falls between a microframe-0 tick and that tick's SOF,
   while the SOF waits for a busy lane, cancels the SOF of that frame on its port.
 - A late entry stays in the table until the lane drops it, and counts in
@@ -283,3 +283,104 @@ Found with the mends and not changed, because no fault of release 1.3 calls for 
   already in progress. A device run of up to 7 bits without a transition could let
   the 2 bit times of idle run out first. The lanes start nothing until the first
   frame start, so no case reaches this.
+
+
+Release 1.4
+-----------
+
+Release 1.4 mends one fault of release 1.3's RTL (commit 9a79780) in the periodic
+timing, and changes nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - commit
+     - change
+     - fault
+   * - 601e1ea
+     - ``uframe_timer`` passes each SOF and lost-SOF event through 3 flops before it
+       counts, holds the SOF's frame number for that time, and sends the undelayed
+       event to the ports as an early tick, 3 cycles before their tick. The lost-SOF
+       count still runs from the undelayed event. From the early tick on,
+       ``port_scheduler`` does not choose a head that the coming tick makes late.
+     - A periodic start chosen in the last cycles before the tick into a+3 began on
+       the classic bus 0 to 3 cycles after that tick and ran. Its take reached the
+       table after the late answer had turned ERR, so a complete-split in between got
+       ERR for an entry that then ran. The device handed over its data, and the host
+       never got them.
+   * - 04ae77d
+     - ``classic_xact`` counts the early ticks from the command. A periodic start that
+       meets the tick making its entry late before its token (or PRE) has gone to the
+       serial engine ends as a drop does, with ERR to the table and nothing on the bus.
+     - A start chosen before the early tick could wait in the token state for the idle
+       line (2 bit times, or longer while a device holds the line) and begin after the
+       tick.
+   * - 855b9fd
+     - The held frame number loads only with a good SOF, behind its clock gate.
+     - No fault. The register needs a load condition of its own for the proof of the
+       clock gates against open gates (``runs/rtl_equivalence.rst``).
+
+In the simulator, on the merged RTL, the early tick reaches a port 3 cycles after the
+timer's own tick and the port's tick 6 cycles after it (3 on release 1.3). A
+``cmd_periodic`` puts the token's first bit on ``ds_tx`` 3 cycles later. A command up
+to 5 cycles before the port's tick runs, and one 4 or 3 cycles before it is dropped at
+the early tick, so the latest token begins 2 cycles before the tick. The first
+complete-split lookup that sees the tick answers a late entry ERR. The lanes' SOFs now
+begin 14 to 21 clk_core cycles after the end of the host's SOF (11 to 18 before),
+against the testbench's limit of 24. Synthesis counts 42 flops more (22 in the timer,
+5 in each port), one clock gate more and 126 cells more, 62 of them buffers.
+
+The testbench now checks two rules for every periodic transaction of every run:
+
+- an entry whose token (or PRE) begins in or after the cycle of its tick into a+3 must
+  not run, the tick being taken from the SOF that times it plus 15,060 cycles for each
+  lost SOF;
+- an entry answered ERR must not start from the edge that sampled that
+  complete-split's last byte on.
+
+The model's tick latency, the one figure these checks take from the RTL, was measured
+again on release 1.3 (5.5 clk_core cycles after the clk_utmi edge at which the receive
+FIFO takes the SOF's end word, not 6.5) and is 8.5 with the mend. A new part of
+``protocol_cases`` builds the failing case: ten rounds on one full-speed port, an
+isochronous IN answered with 314 bytes of 0xFF and an interrupt IN behind it, the SOF
+of a+3 left out, and the device's clock (-900 to -700 ppm) and turnaround (4.0 to 4.3
+bit times) stepped so that the interrupt IN's token start moves about a cycle a round
+over the tick. One complete-split is placed just after the tick and one in a+4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - RTL, with the testbench and model of the release
+     - result
+   * - 9a79780 (release 1.3), testbench of 799d6bf
+     - ``protocol_cases`` fails with 11 errors, the other eleven runs pass. In the new
+       part, rounds 4 to 7 start the interrupt IN 0 to 3 cycles from the tick:
+       ``port 1: entry int4 runs, but its token begins in clk_core cycle 0 from the tick
+       into a+3`` and ``port 1: entry int5 was answered ERR to the complete-split of case
+       line 283, and its token begins 2.6 clk_core cycles after the edge that sampled that
+       complete-split's last byte``. Part 3, with a good SOF, fails the same way on port 4
+       (``entry y3 runs, but its token begins in clk_core cycle 0``).
+   * - merged RTL (32d37ca, and 855b9fd)
+     - all twelve runs pass. In the new part, rounds 0 to 4 start the interrupt IN 6 to 2
+       cycles before the tick, and rounds 5 to 9 are late and answered ERR.
+   * - merged RTL with 04ae77d reverted
+     - ``protocol_cases`` fails with 5 errors (``port 1: entry int6 runs, but its token
+       begins in clk_core cycle 0``, and port 4's ``y3`` as above); ``tt_requests`` and
+       ``periodic_in`` pass.
+
+The scheduler's hold-back was not reverted alone, because the lane's drop needs the
+early tick of the same commit. A scratch testbench of the timer and one port (not
+committed) swept each kind of periodic start over SOF and lost-SOF ticks at seven
+phases: full-speed interrupt and isochronous IN and OUT, a streaming isochronous OUT,
+low speed through PRE and on a low-speed port, late heads, starts waiting over one or
+two ticks for the idle line, and a lost-SOF tick followed 1 to 3 cycles later by a SOF.
+All 4,260 rounds passed, and every token of an entry in a+1 began after the tick into
+a+1. A start waiting behind a SOF or a Reset_TT was judged by reasoning only.
+
+Found with the mend and not changed, because no fault of release 1.4 calls for it:
+
+- A K pulse of about 30 clk_core cycles on an idle classic bus leaves the lane's
+  receiver active, so the lane waits for a free line and starts nothing more. No SOF
+  followed in the 8 microframes of that scratch run, and release 1.3 does the same.

@@ -130,6 +130,9 @@ netlist's own RTL is unchanged.
    * - ``rtl_eq_r5``
      - ``make rtl-equivalence``, RTL of release 1.3 (commit ac38a75)
      - both equivalent, 66 s with synthesis
+   * - ``rtl_eq_r6``
+     - ``make rtl-equivalence``, RTL of release 1.4 (commit 855b9fd, 250 gates)
+     - both equivalent, 63 s with synthesis
    * - ``rtl_eq_bad_r3``
      - ``make rtl-equivalence-bad``: the microframe timer's count gate misses every SOF after the first
      - own RTL equivalent; against open gates no answer, the search for a relation out of its share at 2,395 s
@@ -154,6 +157,12 @@ Every observable effect of these misses needs at least two host packets through 
 receive FIFO, and since release 1.3 the lanes start nothing before a second SOF with a
 new frame number. Release 1.2's bad case, whose difference needed one SOF, was found
 in 605 s.
+
+Release 1.4 adds one gate, in front of the SOF frame number that the microframe timer
+holds while the SOF's tick is delayed. The register loads with a good SOF, its own
+condition, so it is not among the kept gates. The patch of ``make
+rtl-equivalence-bad`` was brought to the delayed events of the release 1.4 timer, with
+the same missed load. The target was not run again on release 1.4.
 
 What is not covered
 -------------------
