@@ -28,3 +28,4 @@ flow_r31,7988,-1.0,95.9,-2.5,met
 flow_r33,8325,-1.6,96.3,-3.5,met
 flow_r35,8374,-1.7,96.5,-3.7,met
 flow_r36,8374,-1.7,96.5,-3.7,met
+flow_r37,8296,-1.8,95.8,-3.9,met

@@ -94,3 +94,5 @@ signoff_r24,record sign-off of flow_r35,0.848,,0.064,0,0,1616769
 drc_extra_r35,extra DRC rules on flow_r35 (filled GDS),,,,,0,
 flow_r36,release 1.3 layout in a clean clone; same DEF as flow_r35,0.875,0.000,0.069,0,0,1616769
 signoff_r25,release sign-off of flow_r36 (same DEF as flow_r35),0.848,,0.064,0,0,1616769
+flow_r37,release 1.4 RTL (855b9fd) to GDS,0.684,0.000,0.061,0,0,
+signoff_r26,record sign-off of flow_r37: SIGNOFF PASS; spare reach 154.8 um and fill bound -0.035 ns failed,0.651,,0.058,0,0,

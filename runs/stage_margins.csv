@@ -87,3 +87,7 @@ flow_r36,synthesis,-0.727,0.050,0.875,0.875,-1.602,-1.602,yes,no
 flow_r36,placement,-0.005,0.100,0.875,0.875,-0.880,-0.880,yes,no
 flow_r36,clock_tree,1.071,0.350,0.875,0.875,0.196,0.196,yes,no
 flow_r36,global_route,0.761,0.050,0.875,0.875,-0.114,-0.114,yes,no
+flow_r37,synthesis,-0.678,0.050,0.684,0.684,-1.362,-1.362,yes,no
+flow_r37,placement,0.913,0.100,0.684,0.684,0.229,0.229,no,no
+flow_r37,clock_tree,1.084,0.350,0.684,0.684,0.400,0.400,no,no
+flow_r37,global_route,0.089,0.050,0.684,0.684,-0.595,-0.595,yes,no
