@@ -86,7 +86,18 @@ def read_def(path):
         regions[found.group(1)] = tuple(int(value) / scale for value in found.groups()[1:])
     if not components or not rows:
         raise InputError(f"{path}: no components or rows")
-    return components, rows, blockages, regions
+    pins = {}
+    for statement in section("PINS"):
+        found = re.match(r"-\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement, re.S)
+        if found and "USE SIGNAL" in statement:
+            pins[found.group(1)] = (int(found.group(2)) / scale, int(found.group(3)) / scale)
+    port_nets = {}
+    for statement in section("NETS"):
+        ends = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
+        ports = [pin for owner, pin in ends if owner == "PIN" and pin in pins]
+        if ports:
+            port_nets[ports[0]] = [owner.replace("\\", "") for owner, _ in ends if owner != "PIN"]
+    return components, rows, blockages, regions, pins, port_nets
 
 
 class Floor:
@@ -196,9 +207,9 @@ def plan_groups(columns, rows, core, floor, cells, anchors, width, target):
     return groups, best
 
 
-def prune(groups, cells, target):
-    """Drops the lattice groups that later picks made needless, and counts the logic cells that
-    each remaining group serves."""
+def prune(groups, cells, target, logic):
+    """Drops the lattice groups that later picks made needless, and counts the logic cells (the
+    first logic points) that each remaining group serves."""
     table = distances([centre(g) for g in groups], cells)
     keep = np.ones(len(groups), dtype=bool)
     for index in np.argsort(np.bincount(table.argmin(axis=0), minlength=len(groups)), kind="stable"):
@@ -210,7 +221,7 @@ def prune(groups, cells, target):
     groups = [g for g, k in zip(groups, keep) if k]
     owner = table[keep].argmin(axis=0)
     for index, group in enumerate(groups):
-        group["logic"] = int((owner == index).sum())
+        group["logic"] = int((owner[:logic] == index).sum())
     return groups, table[keep].min(axis=0)
 
 
@@ -234,7 +245,7 @@ def main():
         for name in args.base_cells + args.dense_cells + [args.tie_cell]:
             if name not in masters:
                 raise InputError(f"no LEF gives {name}")
-        components, row_spans, blockages, regions = read_def(args.def_file)
+        components, row_spans, blockages, regions, pins, port_nets = read_def(args.def_file)
     except (InputError, OSError, AttributeError) as error:
         print(f"spare plan: cannot run: {error}", file=sys.stderr)
         return 2
@@ -253,6 +264,7 @@ def main():
             width, height = masters[master]["size"]
             logic.append((x + width / 2, y + height / 2))
     cells = np.array(logic)
+    logic_count = len(cells)
     floor = Floor(row_spans, blockages, regions)
 
     # global placement leaves some cells over the SRAMs and their halos; they are taken to the
@@ -294,7 +306,25 @@ def main():
             border += [(x, y) for x in (x1 - BORDER_STEP, x2 + BORDER_STEP) if core[0] <= x <= core[2]]
         for x in np.arange(max(x1, core[0]), min(x2, core[2]), BORDER_STEP):
             border += [(x, y) for y in (y1 - BORDER_STEP, y2 + BORDER_STEP) if core[1] <= y <= core[3]]
+    # so are the buffers that repair puts on a port's net, along the net's path from its pin, which
+    # can run where no logic stands (a reset pin far from its synchronizer); both turns of the path
+    # from the pin to the centre of its loads are taken
+    paths = []
+    centres = {name: (x + masters[master]["size"][0] / 2, y + masters[master]["size"][1] / 2)
+               for name, master, x, y, _ in components if master in masters}
+    for pin, loads in port_nets.items():
+        ends = np.array([centres[load] for load in loads if load in centres])
+        if not len(ends):
+            continue
+        (px, py), (cx, cy) = pins[pin], ends.mean(axis=0)
+        px, py = min(max(px, core[0]), core[2]), min(max(py, core[1]), core[3])
+        steps_x = np.arange(min(px, cx), max(px, cx) + BORDER_STEP, BORDER_STEP)
+        steps_y = np.arange(min(py, cy), max(py, cy) + BORDER_STEP, BORDER_STEP)
+        for corner_x, corner_y in ((px, cy), (cx, py)):
+            paths += [(x, corner_y) for x in steps_x] + [(corner_x, y) for y in steps_y]
     border = [point for point in border if on_row(*point)]
+    border += [point for point in paths if on_row(*point)
+               and not any(x1 <= point[0] <= x2 and y1 <= point[1] <= y2 for x1, y1, x2, y2 in joined)]
     if border:
         cells = np.vstack([cells, np.array(border)])
 
@@ -339,14 +369,14 @@ def main():
               f"{ROWS.stop - 1} rows brings every logic cell within {target} um", file=sys.stderr)
         return 1
     _, _, columns, rows, groups, distance = min(options, key=lambda option: option[:2])
-    groups, distance = prune(groups, cells, target)
+    groups, distance = prune(groups, cells, target, logic_count)
     pitch_x = (core[2] - core[0]) / columns
     pitch_y = (core[3] - core[1]) / rows
 
     groups.sort(key=lambda g: (g["anchor"] is None, g["row"], g["x"]))
     lines = [f"lattice {columns} {rows} pitch {pitch_x:.1f} {pitch_y:.1f}",
              f"reach {args.reach} margin {args.margin} planned_max {distance.max():.1f} "
-             f"planned_p95 {np.percentile(distance, 95):.1f} logic_cells {len(cells)}"]
+             f"planned_p95 {np.percentile(distance, 95):.1f} logic_cells {logic_count}"]
     for number, group in enumerate(groups):
         name = f"{PREFIX}g{number:02d}"
         kind = "dense" if group["logic"] >= args.dense_logic else "base"
