@@ -29,3 +29,4 @@ flow_r33,8325,-1.6,96.3,-3.5,met
 flow_r35,8374,-1.7,96.5,-3.7,met
 flow_r36,8374,-1.7,96.5,-3.7,met
 flow_r37,8296,-1.8,95.8,-3.9,met
+flow_r38,8187,-1.7,96.4,-3.8,met

@@ -91,3 +91,7 @@ flow_r37,synthesis,-0.678,0.050,0.684,0.684,-1.362,-1.362,yes,no
 flow_r37,placement,0.913,0.100,0.684,0.684,0.229,0.229,no,no
 flow_r37,clock_tree,1.084,0.350,0.684,0.684,0.400,0.400,no,no
 flow_r37,global_route,0.089,0.050,0.684,0.684,-0.595,-0.595,yes,no
+flow_r38,synthesis,-0.678,0.050,0.836,0.837,-1.514,-1.515,yes,yes
+flow_r38,placement,0.916,0.100,0.836,0.837,0.080,0.079,yes,yes
+flow_r38,clock_tree,1.069,0.350,0.836,0.837,0.233,0.232,yes,yes
+flow_r38,global_route,0.473,0.050,0.836,0.837,-0.363,-0.364,yes,yes
