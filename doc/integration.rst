@@ -101,12 +101,13 @@ What the models leave out
   ``shift``, since case analysis holds them. The resets carry recovery checks
   against both clocks, but not the block's own one-period bound on them. In
   ``shift``, ``scan_en`` is bounded into the ``clk_core`` flops in the same way, and
-  the slow model gives it 0.32 ns more setup slack than the flat block on ``flow_r35``, because it
-  credits the capture clock's latency (run record ``handoff``).
+  the slow model gives it 0.13 ns more setup slack than the flat block on ``flow_r38``
+  (``signoff_r27``), because it credits the capture clock's latency (run record
+  ``handoff``).
 - No internal path of the block is in the models.
 - Power comes from one workload, the bench run ``workload`` with all four classic
   buses busy, on the final netlist at the typical corner and without glitches
-  (23.0 mW in run ``signoff_r24``). The eight SRAMs drew 0.0045 mW together in that
+  (23.7 mW in run ``signoff_r27``). The eight SRAMs drew 0.0045 mW together in that
   workload (run ``signoff_full2``), while one write on every clk_core cycle would
   cost each of them 2.8 mW (23.5 pJ a write in the typical Liberty).
 
@@ -262,7 +263,7 @@ no net. No fill stands in the notch or within 5 um of the L's outline, notch edg
 included, and only Metal5 fill covers the SRAMs. The GDS also carries the L as one
 polygon on layer 189/0, over which the kit's density deck measures.
 
-.. list-table:: Fill of layout ``flow_r35`` (fill check, and the density run of ``signoff_r24``)
+.. list-table:: Fill of layout ``flow_r38`` (fill check, and the density run of ``signoff_r27``)
    :header-rows: 1
 
    * - layer
@@ -273,42 +274,42 @@ polygon on layer 189/0, over which the kit's density deck measures.
    * - Activ
      - 2,188
      - 1.40
-     - 35.7%
-     - 32.5%
+     - 35.70%
+     - 32.55%
    * - GatPoly
      - none
      - 0
-     - 23.3%
+     - 23.30%
      - no windowed rule
    * - Metal1
-     - 50,251
-     - 14.9
-     - 42.3%
-     - 31.9%
+     - 49,830
+     - 14.77
+     - 42.20%
+     - 31.94%
    * - Metal2
-     - 82,882
-     - 26.4
-     - 41.2%
-     - 33.6%
+     - 84,006
+     - 26.27
+     - 41.09%
+     - 33.26%
    * - Metal3
-     - 59,685
-     - 20.6
-     - 40.2%
-     - 30.2%
+     - 61,434
+     - 20.74
+     - 40.20%
+     - 31.39%
    * - Metal4
-     - 57,215
-     - 25.9
-     - 42.6%
-     - 32.0%
+     - 57,821
+     - 25.76
+     - 42.45%
+     - 33.03%
    * - Metal5
-     - 78,058
-     - 40.7
-     - 50.8%
-     - 34.5%
+     - 78,614
+     - 40.36
+     - 50.45%
+     - 35.03%
    * - TopMetal1
      - 11,068
-     - 33.6
-     - 43.5%
+     - 33.64
+     - 43.50%
      - no windowed rule
    * - TopMetal2
      - none
@@ -322,9 +323,10 @@ Activ stands 0.7 points above its minimum, since its fill goes only where no row
 stands. A window is one of the kit's 800 um windows at a 400 um step, taken over its part
 inside the L. Every window meets the kit's range there, at least 25% and at most
 65% of Activ and 75% of each metal. The kit's deck counts a window's part outside
-the 189/0 boundary as empty, so it fails the six windows that overlap the notch,
-although their parts inside the L meet the range. The chip judges those windows
-with the PHY in the notch.
+the 189/0 boundary as empty, so it fails the windows that overlap the notch (six on
+Activ and on Metal1 to Metal4, and five on Metal5, in the density run of
+``signoff_r27``), although their parts inside the L meet the range. The chip judges
+those windows with the PHY in the notch.
 
 At the seam the chip must keep the following:
 
@@ -339,8 +341,11 @@ At the seam the chip must keep the following:
   its own TopMetal2 fill over the L, which it draws there as anywhere else.
 
 Sign-off's extraction does not see fill that is on no net. The fill's effect on
-timing is bounded in the run record ``fill_bound`` by tying all of it to VSS, and
-sign-off holds with that bound taken off.
+timing is bounded in the run record ``fill_bound`` by tying all of it to VSS and
+taking the largest loss of any endpoint off sign-off's worst slack. On ``flow_r38``
+(``signoff_r27``) this bound leaves +0.019 ns of hold but -0.036 ns of setup at the
+slow corner, so the bound is not met. Timed as a whole with its fill grounded, the
+same layout keeps +0.373 ns of setup and +0.052 ns of hold.
 
 
 Supply
@@ -451,6 +456,10 @@ drop down to the feed points, the TopVia2 cuts included.
    * - ``signoff_r24``, release 1.3
      - ``flow_r35``
      - 0.045% (0.55 mV)
+     - 3% (36 mV) on each rail
+   * - ``signoff_r27``, release 1.4
+     - ``flow_r38``
+     - 0.042% (0.505 mV)
      - 3% (36 mV) on each rail
 
 
@@ -665,50 +674,57 @@ the port's live entries in bits 7:0 of ``hc_tt_state``.
 Clock gating and power
 ----------------------
 
-Release 1.2 holds 5,480 of the 8,352 flops behind 249 clock gates, against 3,226
-behind 78 in release 1.1. The gates are ``sg13g2_slgcp_1`` cells, each with one
-``sg13g2_buf_4`` as the root of its subtree, and their enables are the load conditions
-of their registers. The power of the workload depends on the traffic, because a gate
-opens only in the cycles where its registers take a new value. In the bench run
-``workload``, with all four classic buses busy, the flops behind gates saw their clock
-in 1.3% of the cycles on average.
+Release 1.4 holds 5,492 of its 8,399 flops behind 250 clock gates, against 5,480 of
+8,352 behind 249 in release 1.2 and 3,226 behind 78 in release 1.1. The gates are
+``sg13g2_slgcp_1`` cells, each with one ``sg13g2_buf_4`` as the root of its subtree,
+and their enables are the load conditions of their registers. The power of the
+workload depends on the traffic, because a gate opens only in the cycles where its
+registers take a new value. In the bench run ``workload``, with all four classic
+buses busy, the flops behind gates saw their clock in 1.3% of the cycles on average.
 
 .. list-table:: Power of the workload by kind, typical corner
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - kind
      - release 1.1 (``signoff_r20``)
      - release 1.2 (``signoff_r21``)
      - release 1.3 (``signoff_r24``)
+     - release 1.4 (``signoff_r27``)
    * - clock pins of the flops
      - 24.03 mW
      - 13.72 mW
      - 13.74 mW
+     - 13.90 mW
    * - clock tree buffers
      - 10.70 mW
      - 8.32 mW
      - 7.92 mW
+     - 8.37 mW
    * - clock gates
      - 0.14 mW
+     - 0.47 mW
      - 0.47 mW
      - 0.47 mW
    * - flop data, logic, SRAMs and leakage
      - 0.91 mW
      - 0.85 mW
      - 0.86 mW
+     - 0.93 mW
    * - total
      - 35.78 mW
      - 23.37 mW
      - 22.99 mW
+     - 23.67 mW
 
 The split comes from ``make power-report`` on each run's power table and activity. In
 ``shift`` every gate is open, because ``scan_en`` drives each gate's test enable, so
-the chains shift with every flop clocked. At 25 MHz the clock pins of all 8,357 flops
-take about 8.2 mW at the typical corner (39.2 fJ a cycle each), which the chip's test
-power budget must allow for together with the tree. The gated subtrees lengthen the
-``clk_core`` tree, and the clock arrival at the slow corner rose from 1.541 ns in
-release 1.1 to 1.792 ns in release 1.2, and is 1.841 ns in release 1.3. The timing models
+the chains shift with every flop clocked. At 25 MHz the clock pins of all 8,399 flops
+take about 8.3 mW at the typical corner (39.3 fJ a cycle each, ``signoff_r27``), which
+the chip's test power budget must allow for together with the tree. The gated subtrees
+lengthen the ``clk_core`` tree, and the clock arrival at the slow corner rose from
+1.541 ns in release 1.1 to 1.792 ns in release 1.2. It was 1.841 ns in release 1.3
+(``signoff_r24``) and is 1.622 ns in release 1.4 (``signoff_r27``). The timing models
 carry the arrival in their port arcs.
 
 
@@ -758,7 +774,7 @@ in no scan chain and on no clock tree.
 A base group holds eight cells, and a dense group, placed where 700 or more logic
 cells are nearer to it than to any other group, holds twelve.
 
-.. list-table:: Spare cells of layout ``flow_r35``
+.. list-table:: Spare cells of layout ``flow_r38``
    :header-rows: 1
 
    * - cell
@@ -768,15 +784,15 @@ cells are nearer to it than to any other group, holds twelve.
    * - ``sg13g2_inv_1``
      - 2
      - 2
-     - 158
+     - 160
    * - ``sg13g2_buf_2``
      - 1
      - 1
-     - 79
+     - 80
    * - ``sg13g2_buf_4``
      -
      - 1
-     - 28
+     - 27
    * - ``sg13g2_nand2_1``
      - 1
      - 2
@@ -788,44 +804,47 @@ cells are nearer to it than to any other group, holds twelve.
    * - ``sg13g2_a21o_1`` (AND-OR)
      - 1
      - 1
-     - 79
+     - 80
    * - ``sg13g2_a22oi_1`` (AND-OR-invert)
      -
      - 1
-     - 28
+     - 27
    * - ``sg13g2_mux2_1``
      - 1
      - 1
-     - 79
+     - 80
    * - ``sg13g2_dfrbp_1`` (flop with reset)
      - 1
      - 1
-     - 79
+     - 80
    * - ``sg13g2_tielo``
      - 2
      - 4
      - 214
 
-The 744 gates and flops are 1.95% of the 38,119 logic cells, and 958 instances in
-all with the ties. Seventy groups stand on a lattice over the core rows of both arms,
-308 um by 231 um, moved off the SRAMs and their halos, and only where a logic cell, or
-the border of a fenced region, needs them. The ports' buffers are kept out of the
-serial engines' regions and stand on their borders. Nine more stand at the densest flops of the four serial engines
-along the south edge, of the four port schedulers with their frame budget counters,
-and of the complete-split matcher. A fix of a few gates and a flop reaches a group
-from any logic cell within the Manhattan distance below, measured between cell
-centres and the group's centre on the routed block.
+The 53 base and 27 dense groups hold 748 gates and flops, 1.96% of the 38,144 logic
+cells, and 962 instances in all with the ties. Seventy-one groups stand on a lattice
+over the core rows of both arms, 308 um by 231 um, moved off the SRAMs and their
+halos, and only where a logic cell, the border of a fenced region or the path of a
+port's net needs them. That path runs from the pin to the centre of the net's loads,
+since repair may buffer a port's net where no logic stands. The ports' buffers are
+kept out of the serial engines' regions and stand on their borders. Nine more stand at
+the densest flops of the four serial engines along the south edge, of the four port
+schedulers with their frame budget counters, and of the complete-split matcher. A fix
+of a few gates and a flop reaches a group from any logic cell within the Manhattan
+distance below, measured between cell centres and the group's centre on the routed
+block.
 
-.. list-table:: Reach of the spare groups, layout ``flow_r35`` (``make spare-reach``)
+.. list-table:: Reach of the spare groups, layout ``flow_r38`` (``make spare-reach`` in ``signoff_r27``)
    :header-rows: 1
 
    * - median
      - 95th percentile
      - largest
      - limit
-   * - 87.4 um
-     - 128.6 um
-     - 139.1 um
+   * - 88.5 um
+     - 129.0 um
+     - 140.0 um
      - 150 um
 
 The distance ignores obstacles, so a fix that routes round an SRAM is longer.
@@ -895,13 +914,13 @@ the Specification, so neither names a run.
      - kind
      - run
    * - static drop at the rule's feed points
-     - 0.045% (0.55 mV)
+     - 0.042% (0.505 mV)
      - measured
-     - ``signoff_r24``
+     - ``signoff_r27``
    * - power of the workload
-     - 23.0 mW
+     - 23.7 mW
      - measured
-     - ``signoff_r24``
+     - ``signoff_r27``
    * - static drop at the rule's worst offset
      - 1.03 mV on VDD, 0.85 mV on VSS
      - measured
@@ -941,31 +960,31 @@ the Specification, so neither names a run.
    * - pin centres and core rows
      - pin table, Outline, Keep-outs
      - measured
-     - ``flow_r35``
+     - ``flow_r38``
    * - scan chain lengths
      - chain table
      - measured
-     - ``flow_r35``
+     - ``flow_r38``
    * - fill shapes and windowed coverage inside the L
      - Fill and density
      - measured
-     - ``make fill-check`` on ``flow_r35``
+     - ``make fill-check`` on ``flow_r38``
    * - global densities over the L
      - Fill and density
      - measured
-     - density run of ``signoff_r24``
+     - density run of ``signoff_r27``
    * - spare counts and reach
      - Spare cells
      - measured
-     - ``flow_r35``
+     - ``flow_r38``
    * - power by kind, gates and their open share
      - Clock gating and power
      - measured
-     - ``signoff_r24`` (``make power-report``)
+     - ``signoff_r27`` (``make power-report``)
    * - fill's bound on timing
-     - +0.030 ns of setup and +0.037 ns of hold left
+     - -0.036 ns of setup and +0.019 ns of hold left, setup short of the bound
      - estimate, fill tied to ground
-     - ``signoff_r24`` (``make fill-bound``)
+     - ``signoff_r27`` (``make fill-bound``)
    * - SRAM clearance to the notch
      - 10.81 um and 10.19 um
      - derived from the floorplan script
