@@ -246,3 +246,27 @@ equivalent, 107 and 108 set aside by rule and drawn again). Their lines and the
 reasoning above still hold, since none of the six mends touches them. Mutant 33 is
 no longer held back by a locked testbench, but no run was added for it in release 1.3.
 The mutants took 2,429 s of the run on 11 cores.
+
+Release 1.4
+-----------
+
+Release 1.4's RTL moved the draw. The record run ``signoff_r27`` (testbench of commit
+7881ea8) caught 27 of 30 in the default draw, 5 proved equivalent and 4 set aside, and
+18 of 20 in the control draw. The survivors were 19 (``both_rst_n`` stuck at 1), 23
+(``seg_count_q`` never reset) and 25 of the default draw, and 104 (``start_q`` of
+``np_buffers`` never reset) and 107 (bit 1 of ``FRAME_BITS``) of the control draw.
+Mutants 19, 23, 104 and 107 are of the kinds that survived in earlier releases, and
+the reasoning above holds for them.
+
+Mutant 25 (``classic_xact.sv:453``, the token state's step-0 match stuck at 0 in the
+logic of ``result``, port 4) keeps the last transaction's result when the lane drops a
+start that meets the early tick in its token state, so the dropped entry's final
+answer is stale. The new rounds of ``protocol_cases`` ran only on port 1. The same
+rounds were added on port 4 (commit 2b4f887), and mutant 25's own run of
+``signoff_r27``, with the new images, fails::
+
+  [7639965178] mismatch (case line 317): answer DATA0[3] c3 00 00 , expected ERR[1] 3c , because port 4's transaction did not begin before its tick into a+3
+
+The release run ``signoff_r28`` on that testbench caught 28 of 30 and 18 of 20, with
+19, 23, 104 and 107 surviving. Release 1.3's mutant 33 was not drawn this time, and
+the gap it showed is still open.
