@@ -251,8 +251,8 @@ Release 1.4
 -----------
 
 Release 1.4's RTL moved the draw. The record run ``signoff_r27`` (testbench of commit
-7881ea8) caught 27 of 30 in the default draw, 5 proved equivalent and 4 set aside, and
-18 of 20 in the control draw. The survivors were 19 (``both_rst_n`` stuck at 1), 23
+7881ea8) caught 27 of 30 in the default draw (4 proved equivalent, 2 set aside by rule
+and drawn again) and 18 of 20 in the control draw (1 proved equivalent, 2 set aside). The survivors were 19 (``both_rst_n`` stuck at 1), 23
 (``seg_count_q`` never reset) and 25 of the default draw, and 104 (``start_q`` of
 ``np_buffers`` never reset) and 107 (bit 1 of ``FRAME_BITS``) of the control draw.
 Mutants 19, 23, 104 and 107 are of the kinds that survived in earlier releases, and
