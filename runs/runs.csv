@@ -98,3 +98,5 @@ flow_r37,release 1.4 RTL (855b9fd) to GDS,0.684,0.000,0.061,0,0,
 signoff_r26,record sign-off of flow_r37: SIGNOFF PASS; spare reach 154.8 um and fill bound -0.035 ns failed,0.651,,0.058,0,0,
 flow_r38,spare plan reaching the paths of the ports' nets (layout of release 1.4),0.836,0.000,0.061,0,0,
 signoff_r27,record sign-off of flow_r38: SIGNOFF PASS; fill bound -0.036 ns failed,0.893,,0.043,0,0,
+flow_r39,release 1.4 layout in a clean clone; same DEF as flow_r38,0.836,0.000,0.061,0,0,
+signoff_r28,release sign-off of flow_r39 (same DEF as flow_r38); fill bound -0.036 ns failed,0.893,,0.043,0,0,

@@ -95,3 +95,7 @@ flow_r38,synthesis,-0.678,0.050,0.836,0.837,-1.514,-1.515,yes,yes
 flow_r38,placement,0.916,0.100,0.836,0.837,0.080,0.079,yes,yes
 flow_r38,clock_tree,1.069,0.350,0.836,0.837,0.233,0.232,yes,yes
 flow_r38,global_route,0.473,0.050,0.836,0.837,-0.363,-0.364,yes,yes
+flow_r39,synthesis,-0.678,0.050,0.836,0.837,-1.514,-1.515,yes,yes
+flow_r39,placement,0.916,0.100,0.836,0.837,0.080,0.079,yes,yes
+flow_r39,clock_tree,1.069,0.350,0.836,0.837,0.233,0.232,yes,yes
+flow_r39,global_route,0.473,0.050,0.836,0.837,-0.363,-0.364,yes,yes
