@@ -12,7 +12,7 @@ clock; the PHY and its PLL sit in the notch. The specification is in `doc/`
 
 ![routed block](doc/layout.png)
 
-The routed block of layout `flow_r35`, which release 1.3 was built from. Flops, clock
+The routed block of layout `flow_r38`, which release 1.4 was built from. Flops, clock
 gates and SRAMs are coloured by unit: ports 0 to 3 green, yellow, cyan and magenta,
 the four serial engines red above their pins on the south edge, the complete-split
 matcher purple, the FIFOs and UTMI+ units dark green, and the other units blue. Logic
@@ -28,40 +28,40 @@ edge and the UTMI+ pins and clocks on the notch's west edge.
 | 1.1 | ebddcda (the commits after it add records and documents) | `signoff_r20` | `flow_r28`, the same DEF as `flow_r27` |
 | 1.2 | 6577b38 (the commits after it add records and documents, and let `make rtl-equivalence` fetch the history in a shallow clone) | `signoff_r22` | `flow_r31`, the same DEF as `flow_r30` |
 | 1.3 | bff7809 (the commits after it add records and documents) | `signoff_r25` | `flow_r36`, the same DEF as `flow_r35` |
+| 1.4 | ad90970 (the commits after it add records and documents, and bring the coverage quoted in the density rows of `signoff/pending` to the new layout) | `signoff_r28` | `flow_r39`, the same DEF as `flow_r38` |
 
-Release 1.3 mends six faults of release 1.2's RTL in the lanes and the periodic timing,
-and changes nothing else (`runs/rtl_changes.rst`, Release 1.3):
+Release 1.4 mends one fault of release 1.3's RTL in the periodic timing and changes
+nothing else (`runs/rtl_changes.rst`, Release 1.4). A periodic start chosen in the last
+cycles before the tick into a+3 began on the classic bus just after that tick and ran,
+and a complete-split in between could be answered ERR for the entry that then ran, so
+the device handed over its data and the host never got them. The microframe timer now
+holds each SOF and lost-SOF event 3 cycles before the ports see it, and sends the
+undelayed event ahead as an early tick. From the early tick on, a lane starts no entry
+that the tick makes late, and a start already chosen that still waits for the idle
+line ends as late. The latest token now begins 2 clk_core cycles before the tick, and
+the lanes' SOFs begin 14 to 21 cycles after the end of the host's SOF (11 to 18 before).
+Release 1.3 mended six faults of release 1.2's lanes and periodic timing, listed in the
+same record.
 
-- a device answer whose SYNC began half a bit time off the lane's sampling grid was
-  missed, so one clk_core phase in ten lost the answer;
-- Reset_TT cleared the port and gave `hc_ttreq_done` before the device's answer had
-  ended;
-- after a core reset the lane's first packet could follow a device's packet by 1.1
-  bit times;
-- a periodic entry that turned late while the lane was busy answered NYET instead of
-  ERR;
-- the SOF at a frame start waited behind the drops of late entries;
-- the SOF that synchronized the timer after a reset counted as a frame start, so the
-  lanes sent a SOF and started transactions in the middle of the host's frame.
+The testbench checks, for every periodic transaction of every run, that no entry whose
+token begins in or after the cycle of its tick into a+3 runs, and that no entry answered
+ERR starts afterwards. A new part of `protocol_cases` sweeps the start of an interrupt
+IN over a lost-SOF tick, cycle by cycle. It fails on release 1.3's RTL and passes on
+release 1.4's. The mend adds 42 flops, 22 of them in the timer, while the spare groups
+hold one flop each and stand outside the clock tree and the scan chains, so the block
+was laid out again from synthesis. The spare plan now also reaches the paths of the
+ports' nets, along which repair puts buffers where no logic stands.
 
-Each fault has a check or part in the testbench that fails on release 1.2's RTL and
-on its own mend reverted, and the testbench now models the two receive flops of the
-chip's transceiver wrappers. Synthesis counts 732 more logic cells than for
-release 1.2, about as many as the 744 spare cells hold, and the mends fall in all four
-lanes, their periodic tables and schedulers and the timer, so the block was laid out
-again from synthesis. The clock gates are proved to change no function against the
-same RTL with every gate open (`runs/rtl_equivalence.rst`), in place of the proof
-against release 1.1's RTL, which a change of function ends.
-
-Its release run `signoff_r25` (`make signoff RELEASE=1` in a clean clone placed beside
-the locked limits) gave SIGNOFF PASS under the release bars: nothing pending in the
-main configuration, the lock, the goals (the power target among them) and the record
-of `signoff_r24` compared, and all 17 steps of `make signoff` passing. The density
-configuration ran the kit's main and density rules and LVS on the same filled GDS and
-failed only on its rows in `signoff/pending` (below). Every figure of `signoff_r25`
-equals that of the record run `signoff_r24` (`make signoff RECORD=1` on `flow_r35`),
-which the tables below name. IHP's extra DRC rules ran clean on the same layout
-(`runs/drc_extra.rst`).
+Its release run `signoff_r28` (`make signoff RELEASE=1` in a clean clone of ad90970
+placed beside the locked limits) gave SIGNOFF PASS under the release bars: nothing
+pending in the main configuration, and the lock, the goals (the power target among
+them) and the record of `signoff_r27` compared. The density configuration ran the
+kit's main and density rules and LVS on the same filled GDS and failed only on its rows
+in `signoff/pending` (below). Of the 17 steps of `make signoff`, 16 passed and the fill
+bound failed (below). Its layout `flow_r39` has the same DEF as `flow_r38`, on which
+the record run `signoff_r27` (`make signoff RECORD=1`) measured the figures in the
+tables below. The release run caught one mutant more (28 of 30), since its testbench
+holds the rounds on port 4 that were added after the record run.
 
 ## Targets and results
 
@@ -69,31 +69,31 @@ which the tables below name. IHP's extra DRC rules ran clean on the same layout
 |---|---|---|---|
 | upstream intake with all four classic buses busy | 100% | 100% | bench `workload` |
 | complete-split response, token in to first response byte out | at most 16 clk_core cycles | 13 in the workload; 16 at most over every run, with rx_active held 7 cycles | bench |
-| workload power, typical corner | at most 24.9 mW, the gating plan's target (Specification, Clock gating), and at least 15% below release 1.1 (30.4 mW) | 22.99 mW, 35.7% below release 1.1 | `signoff_r24` goals |
-| clk_core 120 MHz, clk_utmi 60 MHz: setup at the slow corner | met | +0.848 ns `func`, +2.404 ns `shift` | `signoff_r24` |
-| hold at the fast corner | met | +0.064 ns `func`, +0.064 ns `shift` | `signoff_r24` |
-| setup and hold with the fill tied to ground | met | +0.030 ns of setup and +0.037 ns of hold left after the largest loss of any endpoint | `make fill-bound` in `signoff_r24` |
-| port budgets: UTMI+ 6.7 ns, transceivers 4.2 and 4.6 ns, sideband 3.75 ns | met | met in both modes at both corners | `signoff_r24` |
-| port registers' clock arrival | within 300 ps of the mean (plan, Clock tree) | 103 ps at most, both clocks at every corner | `signoff_r24` |
-| cells (logic, no buffers, ties or spares) | 37,240 planned at PERIODIC_ENTRIES = 6 (plan, Size); bar 60,000 | 38,119, with the gates of release 1.2 and the mends of release 1.3 | `flow_r35` synthesis |
-| starting utilization over the L | 52% | 52.0% (cells with scan flops, and macros) | `flow_r35` synthesis count |
-| outline, bounding box | at most 3,870,000 um² | 3,869,985 um² | `signoff_r24` goals |
-| static IR drop | 3% per rail | 0.045% (0.55 mV) at the chip's TopMetal2 feed crossings | `signoff_r24` |
-| layer RC at global route: mean of nets over 100 um | within 10% | -1.7% | `flow_r35` |
-| layer RC at global route: nets within 20% | 95% | 96.5% | `flow_r35` |
-| routed, extracted setup slack, before the ECO, against the global-route prediction less its margin | no worse | +0.875 ns against at least +0.711 ns; the ECO found nothing to repair | `flow_r35` |
-| stage margins (synthesis, placement, clock tree, global route) | derived from the record | release 1.2's judged on `flow_r32`, outside their basis: the clock tree lost 0.326 ns against its 0.150 ns, the other stages held. Derived again with `flow_r32` in the basis (clock tree 0.350 ns), then judged on `flow_r33` and `flow_r35`, outside that basis: every stage held, the clock tree losing 0.196 ns at most | `runs/stage_margins.csv` |
-| `shift` setup in the flow | at least 0.85 ns after the tree, at global route and after the ECO | +2.968, +2.400 and +2.369 ns | `flow_r35` |
-| DRC and LVS | clean | clean on the filled GDS: IHP's main rules and LVS in `signoff_r24` and `signoff_r25`, the extra rules on the same layout | `signoff_r24`, `runs/drc_extra.rst` |
-| density over the L | the kit's rules | every rule but TM2.c, and the six windows over the notch, which the deck counts as empty (below) | `signoff_r24` density run, `make fill-check` |
-| spare cells | 1 to 2% of logic cells, every cell within about 150 um | 744 cells, 1.95%, in 79 groups; 139.1 um at most | `make spare-reach` in `signoff_r24` |
-| clock gates beside their flops | within 50 um of the flops' box | 6.7 um at most, 239 of 249 inside the box | `make gate-placement` in `signoff_r24` |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff_r24` |
-| coverage of lines and branches | 90% | 97.8%, 90.2% | `signoff_r24` |
-| scan shift through all nine chains | every bit | no mismatch | `make scan-shift` in `signoff_r24` |
-| no unknown control output after reset | none | none, RTL and netlist | `make four-state` in `signoff_r24` |
-| clock gates change no function | proved | proved against the same RTL with every gate open, the gates read as enables | `make rtl-equivalence` (`rtl_eq_r5`) |
-| hand-off views read back | within 2% of the period | worst slacks within 0.5 ps of sign-off's in both modes at every corner, model port slacks within 20 ps of the flat ones, SPEFs identical to sign-off's, supply netlist and antenna figures matching | `make handoff-readback` in `signoff_r24` |
+| workload power, typical corner | at most 24.9 mW, the gating plan's target (Specification, Clock gating), and at least 15% below release 1.1 (30.4 mW) | 23.67 mW, 33.8% below release 1.1 | `signoff_r27` goals |
+| clk_core 120 MHz, clk_utmi 60 MHz: setup at the slow corner | met | +0.893 ns `func`, +1.284 ns `shift` | `signoff_r27` |
+| hold at the fast corner | met | +0.043 ns `func`, +0.043 ns `shift` | `signoff_r27` |
+| setup and hold with the fill tied to ground | met | not shown by the bound: sign-off's worst setup slack less the largest loss of any endpoint is -0.036 ns (port 2's `u_xact.segment_count[6]` loses 0.929 ns), hold +0.019 ns. Timed from sign-off's extraction of the grounded copy, setup is +0.373 ns and hold +0.052 ns | `make fill-bound` in `signoff_r27` |
+| port budgets: UTMI+ 6.7 ns, transceivers 4.2 and 4.6 ns, sideband 3.75 ns | met | met in both modes at both corners | `signoff_r27` |
+| port registers' clock arrival | within 300 ps of the mean (plan, Clock tree) | 151 ps at most, both clocks at every corner | `signoff_r27` |
+| cells (logic, no buffers, ties or spares) | 37,240 planned at PERIODIC_ENTRIES = 6 (plan, Size); bar 60,000 | 38,144, with the gates of release 1.2 and the mends of releases 1.3 and 1.4 | `flow_r38` synthesis |
+| starting utilization over the L | 52% | 52.0% (cells with scan flops, and macros) | `flow_r38` synthesis count |
+| outline, bounding box | at most 3,870,000 um² | 3,869,985 um² | `signoff_r27` goals |
+| static IR drop | 3% per rail | 0.042% (0.50 mV) at the chip's TopMetal2 feed crossings | `signoff_r27` |
+| layer RC at global route: mean of nets over 100 um | within 10% | -1.7% | `flow_r38` |
+| layer RC at global route: nets within 20% | 95% | 96.4% | `flow_r38` |
+| routed, extracted setup slack, before the ECO, against the global-route prediction less its margin | no worse | +0.836 ns against at least +0.423 ns; the ECO found nothing to repair | `flow_r38` |
+| stage margins (synthesis, placement, clock tree, global route) | derived from the record | derived with `flow_r32` in the basis (clock tree 0.350 ns) and judged on layouts outside it: every stage held on `flow_r33`, `flow_r35` and `flow_r38`; on `flow_r37`, the first layout of release 1.4's RTL, placement lost 0.229 ns against its 0.100 ns and the clock tree 0.400 ns against its 0.350 ns | `runs/stage_margins.csv` |
+| `shift` setup in the flow | at least 0.85 ns after the tree, at global route and after the ECO | +1.773, +1.252 and +1.242 ns | `flow_r38` |
+| DRC and LVS | clean | clean on the filled GDS: IHP's main rules and LVS in `signoff_r27` and `signoff_r28`. IHP's extra rules were not run on release 1.4's layout | `signoff_r27` |
+| density over the L | the kit's rules | every rule but TM2.c, and the six windows over the notch, which the deck counts as empty (below) | `signoff_r27` density run, `make fill-check` |
+| spare cells | 1 to 2% of logic cells, every cell within about 150 um | 748 cells, 1.96%, in 80 groups; 140.0 um at most | `make spare-reach` in `signoff_r27` |
+| clock gates beside their flops | within 50 um of the flops' box | 7.6 um at most, 235 of 250 inside the box | `make gate-placement` in `signoff_r27` |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in `signoff_r27`; 28 of 30, 18 of 20 in `signoff_r28` | `signoff_r27`, `signoff_r28` |
+| coverage of lines and branches | 90% | 97.8%, 90.3% | `signoff_r27` |
+| scan shift through all nine chains | every bit | no mismatch | `make scan-shift` in `signoff_r27` |
+| no unknown control output after reset | none | none, RTL and netlist | `make four-state` in `signoff_r27` |
+| clock gates change no function | proved | proved against the same RTL with every gate open, the gates read as enables | `make rtl-equivalence` (`rtl_eq_r6`) |
+| hand-off views read back | within 2% of the period | worst slacks within 1.1 ps of sign-off's in both modes at every corner, model port slacks within 19 ps of the flat ones, SPEFs identical to sign-off's, supply netlist and antenna figures matching | `make handoff-readback` in `signoff_r27` |
 
 The block is flat, so there is no separate flat-timing script: sign-off's timing is
 already the flat timing.
@@ -130,8 +130,8 @@ Power target), and sign-off holds the figure to it as a goal. The largest groups
 on the free clock load a new value in every cycle and have no load condition to gate:
 the lane's descriptor copies in `tt_port`, the SRAM wrappers' registers, the
 microframe timer's copies for the ports and the periodic table's head registers. They
-hold 2,876 flops in release 1.3, whose clock pins take 13.4 mW of the 23.0 mW
-(`signoff_r24`).
+hold 2,907 flops in release 1.4, whose clock pins take 13.6 mW of the 23.7 mW
+(`signoff_r27`).
 
 ## Hand-off views
 
@@ -157,22 +157,24 @@ on TopMetal2.
 
 ## Spare cells
 
-The block holds 79 spare groups (`spare_` prefix) for changes in metal only: 70 on a
-308 um by 231 um lattice over the core rows of both arms and round the engines'
-regions, and one at each serial engine along the south edge, each port scheduler and
-the complete-split matcher. They hold 158 `sg13g2_inv_1`, 79 `sg13g2_buf_2`, 28
-`sg13g2_buf_4`, 107 `sg13g2_nand2_1`, 107 `sg13g2_nor2_1`, 79 `sg13g2_a21o_1`, 28
-`sg13g2_a22oi_1`, 79 `sg13g2_mux2_1` and 79 `sg13g2_dfrbp_1`, with 214 `sg13g2_tielo`
-holding their inputs low. Release 1.3's mends needed about as much logic as they hold,
-spread over all four lanes and the timer, so that release was laid out again (above).
-A smaller change of function is the one to be made on them by an ECO stage in metal
-only. The integration notes (Spare cells) give the groups' mix and reach.
+The block holds 80 spare groups (`spare_` prefix) for changes in metal only: 71 on a
+308 um by 231 um lattice over the core rows of both arms, round the engines' regions
+and along the paths of the ports' nets, and one at each serial engine along the south
+edge, each port scheduler and the complete-split matcher. They hold 160 `sg13g2_inv_1`,
+80 `sg13g2_buf_2`, 27 `sg13g2_buf_4`, 107 `sg13g2_nand2_1`, 107 `sg13g2_nor2_1`, 80
+`sg13g2_a21o_1`, 27 `sg13g2_a22oi_1`, 80 `sg13g2_mux2_1` and 80 `sg13g2_dfrbp_1`, with
+214 `sg13g2_tielo` holding their inputs low. The spare flops stand outside the clock
+tree and the scan chains, so a change that adds registers, such as release 1.4's mend,
+is laid out again from synthesis. A change of logic alone is the one to be made on them
+by an ECO stage in metal only. The integration notes (Spare cells) give the groups' mix
+and reach.
 
 ## Status
 
 Closed: the specification, the protocol models and the design reviews (DR-1 to DR-15,
 R1.1-1 to R1.1-5 and R1.2-1 to R1.2-10 in `doc/design_review.rst`); the RTL of every
-unit at full size, with the clock gates of release 1.2 and the mends of release 1.3;
+unit at full size, with the clock gates of release 1.2 and the mends of releases 1.3
+and 1.4;
 the testbench, its reference model and the reset-domain check; the constraints for
 `func` and `shift`; the flow from synthesis to GDS on the L floorplan, with the serial
 engines bound under their pins, every SRAM 10 um inside the outline, gates placed
@@ -180,16 +182,16 @@ beside their flops, spare groups, metal and front-end fill, the usage-band capac
 estimate, the two-pass detailed route and the timing of `shift` at every repair stage;
 the stage margins derived from the record and judged on layouts outside their basis;
 the workload's power report; the chip's supply feed rule; the hand-off views with
-sign-off's parasitics; releases 1.0 to 1.3.
+sign-off's parasitics; releases 1.0 to 1.4.
 
 Open:
 
 - Three functional cases of release 1.1 read against chapter 11 of the USB 2.0
   specification (F1 to F3 in the review table): the ERR answer to a periodic
   complete-split that matches no entry, the classic frame's start, and six periodic
-  entries per port against the host's budget. Release 1.3 changed function only by
-  its six mends, none of which touches these cases, and a departure is to be changed
-  in metal on the spares.
+  entries per port against the host's budget. Releases 1.3 and 1.4 changed function
+  only by their mends, none of which touches these cases, and a departure is to be
+  changed in metal on the spares.
 
 Pending (`signoff/pending`), all under the density configuration:
 
@@ -197,21 +199,27 @@ Pending (`signoff/pending`), all under the density configuration:
   layer, and the chip meets it.
 - AFil.g2 and M1Fil.h to M5Fil.h, six 800 um windows each (five on Metal5), all over
   the notch: the kit's deck counts a window's part outside the L as empty. The rows
-  start with 'tool:', and were tried again in `signoff_r24` and `signoff_r25` with the
+  start with 'tool:', and were tried again in `signoff_r27` and `signoff_r28` with the
   same result. The fill check's windows rule stands in and passes, with every window
-  inside the L at 30.2% or more on each layer. The chip judges these windows with the PHY in place.
+  inside the L at 31.4% or more on each layer. The chip judges these windows with the
+  PHY in place.
 
 No locked limit was found to misstate the requirements.
 
 Limited or open, each stated where it applies:
 
-- Four mutants of the default draw (9, 19, 23, 33) and two of the control draw (103,
-  106) survive in `signoff_r24`, the same as in release 1.2. Mutants 9, 19 and 103 are
-  the changes that survived in release 1.1, with their assertions. Mutants 23 and 106
-  are answered by reasoning alone. Mutant 33 (a Clear_TT_Buffer that meets a running
-  transaction no longer discards its result) shows a gap of the testbench, which
-  release 1.3 did not close (`runs/mutants.rst`).
-- Branch coverage is 90.2%, just over its bar of 90%, because the gated registers of
+- The mutants are drawn from the RTL's text, so release 1.4's draw differs from
+  release 1.3's. In `signoff_r27`, mutants 19 (`both_rst_n` stuck at 1), 23
+  (`seg_count_q` never reset) and 25 of the default draw and 104 (`start_q` of the
+  buffers never reset) and 107 (bit 1 of `FRAME_BITS`) of the control draw survived.
+  Mutant 25 keeps a stale result when a lane drops a start in its token state, on
+  port 4, and the rounds of `protocol_cases` on port 4 were added for it. The release
+  run `signoff_r28` catches it, and 19, 23, 104 and 107 survive there.
+  The others are of the kinds that survived before, answered by their assertions or by
+  reasoning (`runs/mutants.rst`). Release 1.3's mutant 33 (a Clear_TT_Buffer that
+  meets a running transaction no longer discards its result) was not drawn this time,
+  and the testbench gap it showed is still open.
+- Branch coverage is 90.3%, just over its bar of 90%, because the gated registers of
   release 1.2 sit in blocks of their own whose branches repeat their conditions.
 - The clock-gate proof holds `scan_en` at 0. The 78 gates of release 1.1, whose
   registers load by the gate alone, are cells on both sides, and their enables rest on
@@ -220,14 +228,22 @@ Limited or open, each stated where it applies:
   rather than a difference, because every effect of such a miss needs two host packets
   through the receive FIFO. The proof then fails only by its budget
   (`runs/rtl_equivalence.rst`).
-- The fill bound leaves +0.030 ns of setup: one endpoint, the total count of port
-  3's lane (`g_port[3].u_tt_port.u_xact.total_count[1]`), loses 0.819 ns with the
-  fill grounded, while the worst slack with grounded fill is +0.723 ns.
-- Found with the mends and left as they are, since no fault of release 1.3 calls for
-  a change: a periodic start decided in the last three cycles before the tick into a+3
-  begins just after that tick, a Reset_TT whose lane clear meets a SOF still waiting for
-  a busy lane cancels that SOF, and a late entry counts in `hc_tt_busy` until the lane
-  drops it (`runs/rtl_changes.rst`, Release 1.3).
+- `make fill-bound` fails on release 1.4's layout, so `make signoff` passes 16 of its
+  17 steps. Port 2's lane count (`g_port[2].u_tt_port.u_xact.segment_count[6]`) loses
+  0.929 ns with the fill grounded, against a worst setup slack of +0.893 ns, so the
+  bound is -0.036 ns. The grounded copy itself, timed from sign-off's extraction, has
+  +0.373 ns of setup and +0.052 ns of hold. The endpoints that lose most end long nets
+  in the lanes that small cells drive, such as the 265 fF select of port 1's data
+  fetch behind a `sg13g2_sdfrbpq_1`, and the flow puts no bound on such nets yet
+  (`runs/signoff_r27.rst`).
+- Found with the mends and left as they are, since no fault of releases 1.3 and 1.4
+  calls for a change: a Reset_TT whose lane clear meets a SOF still waiting for a busy
+  lane cancels that SOF, a late entry counts in `hc_tt_busy` until the lane drops it,
+  and a K pulse of about 30 clk_core cycles on an idle classic bus leaves the lane's
+  receiver active, so that lane starts nothing more, SOFs included, in a scratch run of
+  8 microframes (`runs/rtl_changes.rst`, Releases 1.3 and 1.4).
+- The lanes' SOFs begin 14 to 21 clk_core cycles after the end of the host's SOF, so
+  the testbench's limit of 24 leaves 3 cycles.
 - A packet cut by a reset of one domain can be damaged; the next packet is correct
   (Interface chapter, Resets).
 - With the PHY holding rx_active for 8 or more clk_utmi cycles after a token, the
@@ -236,11 +252,12 @@ Limited or open, each stated where it applies:
 - Only the serial engines and the hub sideband are bound to regions. Binding the
   upstream units beside their pins, or whole lanes, overflowed the global route
   (`runs/flow_r16.rst`); the plan says where the free units land.
-- The bench's twelve runs take about 150 s, over the 40 s that the sign-off command
-  suggests for its repeated runs. `make ci` took 45 minutes in a clean clone of
-  commit f62fef6 (21 of 21 steps passed), run beside a sign-off run with the mutants on
-  5 cores (`SIGNOFF_CORES=5`): the bench with its mutants took 38 of them, the proof of
-  the clock gates 67 s. That is over the 20 minutes aimed at.
+- The bench's twelve runs take up to about 180 s each (`protocol_cases` the longest),
+  over the 40 s that the sign-off command suggests for its repeated runs. `make ci`
+  took 67 minutes in a clean clone of commit ad90970 (`bash .ci/run`, 21 of 21 steps
+  passed), beside the release run, with the mutants on 3 cores (`SIGNOFF_CORES=3`):
+  the bench with its mutants took 60 of them, the proof of the clock gates 71 s. That
+  is over the 20 minutes aimed at.
 - Activ reaches 35.7% over the L against the kit's global minimum of 35%; the Activ
   fill goes only where no row stands.
 - The flow's extractor counts fill on no net and sign-off's does not. The flow's
@@ -257,10 +274,12 @@ Limited or open, each stated where it applies:
 
 RTL freeze was declared at commit 9f32fdb. The changes after it, each called for by
 a case of the second review, a failing test, a mutant survivor, the power of release
-1.2 or a fault of release 1.2, are listed in `runs/rtl_changes.rst`. The testbench
-changed for release 1.3: it models the receive flops of the transceiver wrappers and
-checks the six faults, and each existing run now starts with a SOF that only
-synchronizes the timer.
+1.2 or a fault of releases 1.2 and 1.3, are listed in `runs/rtl_changes.rst`. The
+testbench changed for release 1.3: it models the receive flops of the transceiver
+wrappers and checks the six faults, and each existing run starts with a SOF that only
+synchronizes the timer. For release 1.4 it judges every periodic start against its
+entry's tick into a+3, and its model takes the tick to reach the lanes 8.5 clk_core
+cycles after the clk_utmi edge at which the receive FIFO takes a SOF's end word.
 
 ## Using it
 
