@@ -252,8 +252,10 @@ Limited or open, each stated where it applies:
 - Only the serial engines and the hub sideband are bound to regions. Binding the
   upstream units beside their pins, or whole lanes, overflowed the global route
   (`runs/flow_r16.rst`); the plan says where the free units land.
-- The bench's twelve runs take up to about 180 s each (`protocol_cases` the longest),
-  over the 40 s that the sign-off command suggests for its repeated runs. `make ci`
+- The bench's twelve runs took 178 s in all in `signoff_r27` and 226 s in
+  `signoff_r28`, whose `protocol_cases` holds the rounds on port 4 and ran on a loaded
+  machine. `protocol_cases`, the longest (43 s and 66 s), and `periodic_in` (37 s and 45 s)
+  are about or over the 40 s that the sign-off command suggests for its repeated runs. `make ci`
   took 67 minutes in a clean clone of commit ad90970 (`bash .ci/run`, 21 of 21 steps
   passed), beside the release run, with the mutants on 3 cores (`SIGNOFF_CORES=3`):
   the bench with its mutants took 60 of them, the proof of the clock gates 71 s. That
