@@ -38,8 +38,8 @@ bound fails by the same 0.036 ns (run record ``signoff_r27``).
 
 The testbench of ad90970 holds the rounds of ``protocol_cases`` on port 4, which the
 record run's did not, so this run caught mutant 25 as well: 28 of 30 in the default
-draw and 18 of 20 in the control draw, with 19, 23, 104 and 107 surviving. Its longest
-bench run took 226 s on the loaded machine.
+draw and 18 of 20 in the control draw, with 19, 23, 104 and 107 surviving. Its bench
+runs took 226 s in all on the loaded machine, ``protocol_cases`` 66 s of them.
 
 The density configuration failed only on its rows in ``signoff/pending``. IHP's extra
 DRC rules were not run on this layout.
