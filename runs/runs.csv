@@ -100,3 +100,4 @@ flow_r38,spare plan reaching the paths of the ports' nets (layout of release 1.4
 signoff_r27,record sign-off of flow_r38: SIGNOFF PASS; fill bound -0.036 ns failed,0.893,,0.043,0,0,
 flow_r39,release 1.4 layout in a clean clone; same DEF as flow_r38,0.836,0.000,0.061,0,0,
 signoff_r28,release sign-off of flow_r39 (same DEF as flow_r38); fill bound -0.036 ns failed,0.893,,0.043,0,0,
+drc_extra_r38,extra DRC rules on flow_r38 (filled GDS),,,,,0,

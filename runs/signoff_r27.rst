@@ -90,5 +90,5 @@ bound on such nets yet. The release run ``signoff_r28`` is on the same layout an
 gives the same result.
 
 The hand-off views read back within their tolerances, and the density configuration
-failed only on its rows in ``signoff/pending``. IHP's extra DRC rules were not run on
-``flow_r38``.
+failed only on its rows in ``signoff/pending``. IHP's extra DRC rules ran clean on
+``flow_r38`` afterwards (``drc_extra_r38``, ``runs/drc_extra.rst``).

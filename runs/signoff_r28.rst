@@ -42,4 +42,4 @@ draw and 18 of 20 in the control draw, with 19, 23, 104 and 107 surviving. Its b
 runs took 226 s in all on the loaded machine, ``protocol_cases`` 66 s of them.
 
 The density configuration failed only on its rows in ``signoff/pending``. IHP's extra
-DRC rules were not run on this layout.
+DRC rules ran clean on ``flow_r38``, the same layout (``drc_extra_r38``).

@@ -84,7 +84,7 @@ holds the rounds on port 4 that were added after the record run.
 | routed, extracted setup slack, before the ECO, against the global-route prediction less its margin | no worse | +0.836 ns against at least +0.423 ns; the ECO found nothing to repair | `flow_r38` |
 | stage margins (synthesis, placement, clock tree, global route) | derived from the record | derived with `flow_r32` in the basis (clock tree 0.350 ns) and judged on layouts outside it: every stage held on `flow_r33`, `flow_r35` and `flow_r38`; on `flow_r37`, the first layout of release 1.4's RTL, placement lost 0.229 ns against its 0.100 ns and the clock tree 0.400 ns against its 0.350 ns | `runs/stage_margins.csv` |
 | `shift` setup in the flow | at least 0.85 ns after the tree, at global route and after the ECO | +1.773, +1.252 and +1.242 ns | `flow_r38` |
-| DRC and LVS | clean | clean on the filled GDS: IHP's main rules and LVS in `signoff_r27` and `signoff_r28`. IHP's extra rules were not run on release 1.4's layout | `signoff_r27` |
+| DRC and LVS | clean | clean on the filled GDS: IHP's main rules and LVS in `signoff_r27` and `signoff_r28`, the extra rules on the same layout | `signoff_r27`, `runs/drc_extra.rst` |
 | density over the L | the kit's rules | every rule but TM2.c, and the six windows over the notch, which the deck counts as empty (below) | `signoff_r27` density run, `make fill-check` |
 | spare cells | 1 to 2% of logic cells, every cell within about 150 um | 748 cells, 1.96%, in 80 groups; 140.0 um at most | `make spare-reach` in `signoff_r27` |
 | clock gates beside their flops | within 50 um of the flops' box | 7.6 um at most, 235 of 250 inside the box | `make gate-placement` in `signoff_r27` |
