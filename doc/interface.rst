@@ -806,8 +806,8 @@ Each tick increments ``uframe_seq`` (4 bits, modulo 16). All four lanes see a ti
 in the same clk_core cycle.
 
 A periodic entry with arrival sequence a may start in microframes a+1 and a+2. An
-entry whose token has not begun on the classic bus by the tick into a+3 finishes as
-late (ERR). The translator must not run a transaction too early or too late
+entry whose token, or the PRE in front of it, has not begun on the classic bus by
+the tick into a+3 finishes as late (ERR). The translator must not run a transaction too early or too late
 (reference presentation, slide 31). The SOF that synchronizes the timer can fall
 anywhere in the host's frame, so it is not a frame start for the lanes. Their first
 microframe-0 tick is that of the first SOF whose frame number differs from the
@@ -893,8 +893,8 @@ Order
    the 10% cut-off and the tick into a+3, and an entry held back by either may become
    late. Each lane learns of a tick 3 clk_core cycles before it, and from then on it
    starts no entry that the tick makes late, also one already chosen that still
-   waits for the idle line. Such an entry finishes as late. A token that does begin
-   does so at least 2 cycles before the tick.
+   waits for the idle line. Such an entry finishes as late. A token, or the PRE in
+   front of it, that does begin does so at least 2 cycles before the tick.
 
    Nothing starts on the classic bus in the clk_core cycle of a microframe tick.
    From the accept of a TT request to its ``hc_ttreq_done`` the lane of the
@@ -1007,5 +1007,5 @@ so their order does not change the result.
        evaluated, the final segment stays open across the tick until the lane
        reports the result.
    * - the tick into a+3 and the start of entry a
-     - The entry runs if its token began on the bus before the tick, and is late
-       otherwise.
+     - The entry runs if its token, or the PRE in front of it, began on the bus
+       before the tick, and is late otherwise.

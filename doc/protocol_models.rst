@@ -112,7 +112,8 @@ tick (a full-speed byte takes 80 cycles).
      - A TT request that has nothing left to wait for completes in that
        cycle, and rumur's deadlock check holds.
    * - Never late
-     - No periodic token starts in the cycle of the tick into a+3.
+     - No periodic token, or PRE in front of it, starts in the cycle of the tick
+       into a+3.
 
 Running the models
 ------------------
