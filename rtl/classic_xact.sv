@@ -83,7 +83,6 @@ module classic_xact #(
   input  logic            se_tx_done,
   input  logic            se_tx_aborted,
   output logic            se_rx_lowspeed,
-  output logic            se_rx_flush,
   input  logic            se_rx_sop,
   input  logic            se_rx_active,
   input  logic            se_rx_valid,
@@ -101,7 +100,6 @@ module classic_xact #(
   localparam logic [6:0] SLOT_WORDS = 7'd96;
   localparam logic [9:0] INTERRUPT_MAX = 10'd64;
   localparam logic [9:0] ISO_MAX = 10'd1023;
-  localparam logic [16:0] RECEIVE_LIMIT = 17'h1ffff;
 
   typedef enum logic [3:0] {
     S_IDLE,
@@ -121,7 +119,7 @@ module classic_xact #(
   logic        gap_to_ack;
   logic        answer_window;
   logic [1:0]  step;
-  logic [16:0] wait_count;
+  logic [10:0] wait_count;
 
   // transaction context
   logic        is_sof;
@@ -201,7 +199,7 @@ module classic_xact #(
 
   // every start needs 2 bit times of idle line at the port's speed, also after a device
   // packet that the lane did not follow to its end (one cut by a core reset)
-  assign line_rested = (wait_count[10:0] >= (port_lowspeed ? 11'd160 : 11'd20));
+  assign line_rested = (wait_count >= (port_lowspeed ? 11'd160 : 11'd20));
   assign line_free = !se_tx_busy && !se_rx_active && line_rested;
   assign live_open = streaming && follow_open && !follow_lost;
   assign data_finished = (sent == data_length) && !live_open && !follow_lost;
@@ -224,7 +222,7 @@ module classic_xact #(
   // under a flush the rest counts only once the device's answer is over, and its J bit
   // ends within half a bit of the receiver's last sample
   assign resting = (state == S_REST) && !answer_window
-                   && !(flush && (se_rx_active || (wait_count[10:0] < {2'b00, bit_cycles[9:1]})));
+                   && !(flush && (se_rx_active || (wait_count < {2'b00, bit_cycles[9:1]})));
   assign se_rx_lowspeed = slow;
 
   // one crc network for both directions
@@ -308,7 +306,6 @@ module classic_xact #(
       se_tx_valid <= 1'b0;
       se_tx_data <= '0;
       se_tx_last <= 1'b0;
-      se_rx_flush <= 1'b0;
     end else begin
       attempt_done <= 1'b0;
       per_take <= 1'b0;
@@ -320,7 +317,6 @@ module classic_xact #(
       ss_rd_en <= 1'b0;
       res_wr_en <= 1'b0;
       se_tx_start <= 1'b0;
-      se_rx_flush <= 1'b0;
 
       if (se_tx_valid && se_tx_ready) begin
         se_tx_valid <= 1'b0;
@@ -391,7 +387,7 @@ module classic_xact #(
       end
 
       // idle line count, up to the rest a start needs, for the states that keep no time of their own
-      wait_count <= (wait_count + {16'd0, !line_rested}) & {17{!se_rx_active}};
+      wait_count <= (wait_count + {10'd0, !line_rested}) & {11{!se_rx_active}};
 
       case (state)
         S_IDLE: begin
@@ -509,11 +505,11 @@ module classic_xact #(
 
         // idle bit times before our next packet
         S_GAP: begin
-          wait_count <= (wait_count + 17'd1) & {17{!se_rx_active}};
+          wait_count <= (wait_count + 11'd1) & {11{!se_rx_active}};
           if (flush) begin
             wait_count <= '0;
             state <= S_REST;
-          end else if (wait_count[10:0] == (gap_to_ack ? {bit_cycles[8:0], 2'b00} : {bit_cycles, 1'b0})) begin
+          end else if (wait_count == (gap_to_ack ? {bit_cycles[8:0], 2'b00} : {bit_cycles, 1'b0})) begin
             state <= gap_to_ack ? S_ACK : S_DATA;
           end
         end
@@ -577,13 +573,13 @@ module classic_xact #(
 
         // device response window, which a flush lets run to its end or its timeout
         S_WAIT: begin
-          wait_count <= wait_count + 17'd1;
+          wait_count <= wait_count + 11'd1;
           rx_bytes <= '0;
           held_count <= '0;
           if (se_rx_sop) begin
             wait_count <= '0;
             state <= S_RECV;
-          end else if (wait_count[10:0] == (slow ? 11'd1360 : 11'd170)) begin
+          end else if (wait_count == (slow ? 11'd1360 : 11'd170)) begin
             result <= RESULT_ERR;
             failed <= 1'b1;
             state <= S_REPORT;
@@ -591,7 +587,6 @@ module classic_xact #(
         end
 
         S_RECV: begin
-          wait_count <= wait_count + 17'd1;
           if (se_rx_valid) begin
             if (rx_bytes == 2'd0) begin
               rx_bytes <= 2'd1;
@@ -606,12 +601,6 @@ module classic_xact #(
             end
           end
           if (se_rx_end) begin
-            wait_count <= '0;
-            state <= S_EVAL;
-          end else if (wait_count == RECEIVE_LIMIT) begin
-            // a packet that never ends is dropped after about a frame
-            se_rx_flush <= 1'b1;
-            failed <= 1'b1;
             wait_count <= '0;
             state <= S_EVAL;
           end
@@ -707,12 +696,12 @@ module classic_xact #(
         // last packet, so the rest then lasts its response window, and it restarts while a
         // packet is on the line
         S_REST: begin
-          wait_count <= wait_count + 17'd1;
+          wait_count <= wait_count + 11'd1;
           running <= 1'b0;
           if (se_rx_active) begin
             answer_window <= 1'b0;
             wait_count <= '0;
-          end else if (wait_count[10:0] == (answer_window ? (slow ? 11'd1360 : 11'd170) : {bit_cycles, 1'b0})) begin
+          end else if (wait_count == (answer_window ? (slow ? 11'd1360 : 11'd170) : {bit_cycles, 1'b0})) begin
             state <= S_IDLE;
           end
         end

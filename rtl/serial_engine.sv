@@ -17,7 +17,6 @@ module serial_engine (
   output logic       tx_aborted,
 
   input  logic       rx_lowspeed,
-  input  logic       rx_flush,
   output logic       rx_sop,
   output logic       rx_active,
   output logic       rx_valid,
@@ -41,6 +40,7 @@ module serial_engine (
   localparam logic [6:0] FS_MIDDLE = 7'd4;
   localparam logic [6:0] LS_MIDDLE = 7'd39;
   localparam logic [7:0] SYNC_TAIL = 8'h40;
+  localparam logic [16:0] RECEIVE_LIMIT = 17'h1ffff;
 
   typedef enum logic [2:0] {
     TX_IDLE,
@@ -365,6 +365,10 @@ module serial_engine (
   logic [6:0] rx_shift;
   logic       rx_bad;
   logic       rx_bit_value;
+  logic       rx_receiving;
+  logic [16:0] rx_age;
+  logic       rx_expired;
+  logic       rx_idle_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -386,7 +390,17 @@ module serial_engine (
   // an edge that meets the middle count restarts the bit, so it is not sampled there
   assign rx_sample = !line_edge && (rx_cycle == (rx_lowspeed ? LS_MIDDLE : FS_MIDDLE));
   assign rx_bit_value = (in_k == rx_prev_k);
-  assign rx_active = (rx_phase != RX_IDLE);
+  assign rx_receiving = (rx_phase != RX_IDLE);
+
+  // an SE0 outside a packet, such as the EOP after a packet abandoned on its idle line, holds the
+  // line as a packet does, so the lane's rest counts from its end
+  assign rx_active = rx_receiving || in_se0;
+
+  // a packet that never ends is abandoned 2^17 cycles after its start, whatever the lane does
+  assign rx_expired = rx_receiving && !rx_sop && (rx_age == RECEIVE_LIMIT);
+
+  // seven bit times of J break the stuffing rule, so the device has left the line idle
+  assign rx_idle_line = (rx_ones == 3'd6) && rx_bit_value && !in_k;
 
   // sampling phase follows every transition
   always_ff @(posedge clk or negedge rst_n) begin
@@ -419,9 +433,14 @@ module serial_engine (
       rx_valid <= 1'b0;
       rx_end <= 1'b0;
 
-      if (tx_busy || ds_tx_oe || rx_flush) begin
+      if (tx_busy || ds_tx_oe) begin
         rx_phase <= RX_IDLE;
         rx_seen_j <= 1'b0;
+      end else if (rx_expired) begin
+        rx_phase <= RX_IDLE;
+        rx_seen_j <= 1'b0;
+        rx_end <= 1'b1;
+        rx_error <= 1'b1;
       end else if (rx_sample) begin
         case (rx_phase)
           RX_IDLE: begin
@@ -448,6 +467,11 @@ module serial_engine (
             rx_prev_k <= in_k;
             if (in_se0) begin
               rx_phase <= RX_EOP;
+            end else if (rx_idle_line) begin
+              rx_phase <= RX_IDLE;
+              rx_seen_j <= 1'b1;
+              rx_end <= 1'b1;
+              rx_error <= 1'b1;
             end else if (rx_ones == 3'd6) begin
               rx_ones <= 3'd0;
               if (rx_bit_value) begin
@@ -474,11 +498,29 @@ module serial_engine (
     end
   end
 
+  // receive age
+  logic rx_age_clk;
+
+  clock_gate u_rx_age_gate (
+    .clk         (clk),
+    .enable      (rx_receiving),
+    .test_enable (scan_en),
+    .gated_clk   (rx_age_clk)
+  );
+
+  always_ff @(posedge rx_age_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_age <= '0;
+    end else if (rx_receiving) begin
+      rx_age <= rx_sop ? 17'd1 : rx_age + 17'd1;
+    end
+  end
+
   // receive shift register, one step per data bit
   logic rx_shift_load;
   logic rx_shift_clk;
 
-  assign rx_shift_load = !(tx_busy || ds_tx_oe || rx_flush) && rx_sample && (rx_phase == RX_DATA) && !in_se0 && (rx_ones != 3'd6);
+  assign rx_shift_load = !(tx_busy || ds_tx_oe || rx_expired) && rx_sample && (rx_phase == RX_DATA) && !in_se0 && (rx_ones != 3'd6);
 
   clock_gate u_rx_shift_gate (
     .clk         (clk),
@@ -491,7 +533,7 @@ module serial_engine (
     if (!rst_n) begin
       rx_shift <= '0;
     end else begin
-      if (!(tx_busy || ds_tx_oe || rx_flush) && rx_sample) begin
+      if (!(tx_busy || ds_tx_oe || rx_expired) && rx_sample) begin
         case (rx_phase)
           RX_DATA: begin
             if (!in_se0 && (rx_ones != 3'd6)) begin
@@ -522,7 +564,7 @@ module serial_engine (
     if (!rst_n) begin
       rx_data <= '0;
     end else begin
-      if (!(tx_busy || ds_tx_oe || rx_flush) && rx_sample) begin
+      if (!(tx_busy || ds_tx_oe || rx_expired) && rx_sample) begin
         case (rx_phase)
           RX_DATA: begin
             if (!in_se0 && (rx_ones != 3'd6)) begin

@@ -227,7 +227,6 @@ module tt_port #(
   logic            se_tx_done;
   logic            se_tx_aborted;
   logic            se_rx_lowspeed;
-  logic            se_rx_flush;
   logic            se_rx_sop;
   logic            se_rx_active;
   logic            se_rx_valid;
@@ -477,7 +476,6 @@ module tt_port #(
     .se_tx_done          (se_tx_done),
     .se_tx_aborted       (se_tx_aborted),
     .se_rx_lowspeed      (se_rx_lowspeed),
-    .se_rx_flush         (se_rx_flush),
     .se_rx_sop           (se_rx_sop),
     .se_rx_active        (se_rx_active),
     .se_rx_valid         (se_rx_valid),
@@ -503,7 +501,6 @@ module tt_port #(
     .tx_done       (se_tx_done),
     .tx_aborted    (se_tx_aborted),
     .rx_lowspeed   (se_rx_lowspeed),
-    .rx_flush      (se_rx_flush),
     .rx_sop        (se_rx_sop),
     .rx_active     (se_rx_active),
     .rx_valid      (se_rx_valid),
