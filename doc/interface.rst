@@ -867,8 +867,12 @@ specification, sections 11.14 and 11.17 to 11.21).
    * - babble limit
      - 64 bytes for bulk, control and interrupt, 1,023 bytes for isochronous, and
        the 96 words of a results slot
+   * - receive left on an idle line
+     - ends as an error once the line has stayed at J for 7 bit times. An SE0 that
+       follows is an EOP on the line, which the rest between transactions counts from
    * - receive that never ends
-     - abandoned as an error after 2\ :sup:`17` clk_core cycles
+     - abandoned as an error 2\ :sup:`17` clk_core cycles after its start of packet,
+       whatever the lane is doing
    * - attempts for bulk and control
      - 3 in all, then DONE with error
    * - attempts for periodic
