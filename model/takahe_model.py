@@ -62,6 +62,16 @@ KIND_NP = "np"
 KIND_PERIODIC = "periodic"
 # a device packet that goes on after a core reset has ended its transaction in the block
 KIND_CUT = "cut"
+# a K that the device drives on the idle line and abandons, and the lane's recovery after it
+KIND_LINE = "line"
+
+# the receive that such a K begins ends once the line has been J for 7 bit times, sampled in the middle of
+# each bit behind the two receive flops, and a start then needs 2 bit times of idle line. The K is modelled
+# on a line idle for 40 bit times and clear of every microframe tick.
+KPULSE_IDLE_BITS = 40
+KPULSE_RECOVERY_BITS = 10
+KPULSE_MARGIN_BITS = 2
+KPULSE_TICK_CLEARANCE = 5000.0
 
 PID_BY_VALUE = {value: name for name, value in usb.PID_NAMES.items()}
 
@@ -335,6 +345,7 @@ class Port:
         self.rr = 0
         self.served_counter = 0
         self.race_until = 0.0
+        self.line_until = 0.0
 
     def ring_used(self):
         return sum(words for _, words in self.ring)
@@ -396,6 +407,7 @@ class Model:
         self.anchor = None
         self.anchor_rxgap = 1
         self.aligned_sofs = []
+        self.kpulse_windows = []
         self.prescan_sofs = []
         self.host_ops = []
         self.hc_events = {}
@@ -492,6 +504,10 @@ class Model:
     def tick(self, time, frame=None, tag=0):
         lost = frame is None
         self.advance(time)
+        for low, high, index in self.kpulse_windows:
+            if low < time < high:
+                self.fail(f"a microframe tick at {time / 1000:.1f} us meets the K on port {index + 1} or the "
+                          "lane's recovery after it")
 
         # the SOF that times this tick, and the lost-SOF ticks since it
         sof_tag, count, rxgap = self.tick_ref if lost else (tag, -1, self.anchor_rxgap)
@@ -1085,9 +1101,9 @@ class Model:
             return None
         if any(b.active() for b in port.buffers) or port.live_entries():
             return 1
-        if port.lane_busy and port.lane_kind not in (KIND_SOF, KIND_CUT):
+        if port.lane_busy and port.lane_kind not in (KIND_SOF, KIND_CUT, KIND_LINE):
             return 1
-        if port.lane_busy and port.lane_kind == KIND_CUT:
+        if port.lane_busy and port.lane_kind in (KIND_CUT, KIND_LINE):
             return 0
         if port.lane_busy:
             return None
@@ -1397,7 +1413,7 @@ class Model:
         self.drain()
         recent = [x for port in self.ports for x in port.xacts[port.past:]
                   if x.end + x.abs_unc >= self.t - 1.0 and not x.late]
-        finish = max([self.t] + [x.end for x in recent])
+        finish = max([self.t] + [x.end for x in recent] + [port.line_until for port in self.ports])
         counts = [sum(1 for x in port.xacts if not x.optional) for port in self.ports]
         for port in self.ports:
             port.synced = len(port.xacts)
@@ -2125,6 +2141,58 @@ class Model:
         stream = {"id": entry.stream, "pid": pid, "final": last, "explen": len(segment.data), "tol": segment.tol}
         return Answer(P.EXP_STREAM, (), cls, stream)
 
+    def cmd_kpulse(self, cmd):
+        """The device on an idle port drives K for cycles= clk_core cycles, as a packet begun and abandoned, and
+        lets the line return to J. The lane starts nothing until its receive has ended and the line has rested,
+        and then runs on as before."""
+        if cmd.args or set(cmd.keys) - {"port", "cycles"}:
+            cmd.fail("kpulse takes port= and cycles=")
+        number = cmd.int("port")
+        if not 1 <= number <= 4:
+            cmd.fail("port= must be 1 to 4")
+        port = self.ports[number - 1]
+        cycles = cmd.int("cycles")
+        if not 1 <= cycles <= 1000:
+            cmd.fail("cycles= lies from 1 to 1000")
+        self.advance(self.t)
+        if not self.started or not port.runnable():
+            cmd.fail("a K is modelled on an enabled, unsuspended port after the lanes' first frame start")
+        if port.lane_busy or port.sof_pending is not None or port.stopped:
+            cmd.fail(f"port {number}: the lane is busy or stopped")
+        if any(b.state == "PENDING" or b.retry for b in port.buffers) or self.head_entry(port) is not None:
+            cmd.fail(f"port {number}: the lane has work waiting")
+        bit = bit_time(port.low_speed)
+        start = self.t
+        ended = [x.end + self.margin(x) for x in port.xacts[port.past:] if not x.optional]
+        if ended and max(ended) + KPULSE_IDLE_BITS * bit > start:
+            cmd.fail(f"port {number}: the line has not been idle for {KPULSE_IDLE_BITS} bit times")
+
+        # the K starts 2 ns after the next clk_core edge
+        duration = (cycles + 1) * usb.T_CORE
+        free = start + duration + KPULSE_RECOVERY_BITS * bit
+        clearance = self.unc + HOST_STEP_MARGIN + KPULSE_TICK_CLEARANCE
+        window = (start - clearance, free + KPULSE_MARGIN_BITS * bit + clearance, port.index)
+        if self.last_tick > window[0] or self.ticks_between(window[0], window[1]):
+            cmd.fail(f"port {number}: a microframe tick lies within {clearance / 1000:.1f} us of the K or the lane's "
+                     "recovery after it")
+        self.kpulse_windows.append(window)
+
+        # the lane is held as if busy, with nothing for the device to see
+        xact = ClassicXact(port.index, KIND_LINE, ("line",), 0)
+        xact.start = start
+        xact.end = free
+        xact.unc = xact.abs_unc = self.unc + HOST_STEP_MARGIN + KPULSE_MARGIN_BITS * bit
+        port.lane_busy = True
+        port.lane_kind = KIND_LINE
+        port.lane_xact = xact
+        port.lane_free = free + LANE_GAP_BITS * usb.FS_BIT
+        port.lane_unc = port.lane_abs = xact.abs_unc
+        port.lane_epoch = None
+        port.line_until = free + xact.abs_unc
+        self.push_event(free, "xend", (port, xact))
+        self.emit(P.OP_KPULSE, 0, [port.index | (cycles << 8)], duration)
+        self.advance(self.t)
+
     def cmd_raw(self, cmd):
         data = [int(x, 16) for x in cmd.get("bytes").split(",")]
         tag = self.new_tag()
@@ -2256,6 +2324,8 @@ class Model:
             running = port.lane_xact if port.lane_busy and port.lane_kind not in (KIND_SOF, KIND_CUT) else None
             if port.lane_busy and port.lane_kind == KIND_SOF and kind != "state":
                 cmd.fail("a TT request lies on a classic SOF")
+            if port.lane_busy and port.lane_kind == KIND_LINE:
+                cmd.fail("a TT request meets a device's K or the lane's recovery after it")
             if kind == "clear":
                 match = [b for b in port.buffers if b.state != "FREE" and b.split.et == et
                          and b.key[:2] == key[:2] and (et == usb.ET_CONTROL or b.key[2] == key[2])]
@@ -2398,7 +2468,7 @@ class Model:
                 bits |= 1 << buffer.index
         value |= bits << 8
         value |= int(port.stopped) << 12
-        value |= int(port.lane_busy and port.lane_kind not in (KIND_SOF, KIND_CUT)) << 13
+        value |= int(port.lane_busy and port.lane_kind not in (KIND_SOF, KIND_CUT, KIND_LINE)) << 13
         value |= port.port_error << 14
         value |= (self.uframe & 7) << 16
         value |= (self.frame & 0x7FF) << 19
