@@ -55,3 +55,31 @@ slacks are below the loss, and stopping (exit 2) on one without figures.
 The bound is pessimistic: grounded fill takes the whole coupling to ground, and the
 largest loss of any endpoint is charged to the worst slack. It was not taken further,
 and fill on no net was not extracted by any other tool.
+
+Releases 1.4 and 1.5
+--------------------
+
+On release 1.4's layout ``flow_r38`` the bound failed by 0.036 ns (``signoff_r27``). Its
+worst-losing endpoint, port 2's ``u_xact.segment_count[6]``, was traced again on the
+same DEF rebuilt at commit eef8f54, timed from sign-off's extraction at the slow corner
+in ``func``. Two nets on the path, both long and driven by small cells, take most of the
+loss:
+
+===================================  =====================  ==============  ==========
+net driver                           filled, fF             grounded, fF    stage delay
+===================================  =====================  ==============  ==========
+``sg13g2_nand2_2`` (5 loads)         107                    146             +0.169 ns
+``sg13g2_and2_1`` (2 loads)          74                     126             +0.261 ns
+===================================  =====================  ==============  ==========
+
+With the slower edges that follow, the path lost 0.990 ns from the launch to the
+endpoint, of which the clock's own latency gave back 0.061 ns. Over the whole block
+the grounded fill adds 9.6% of wire capacitance on ``flow_r40``, but not evenly: of the
+nets over 20 fF the median gains 6.4% and the top tenth over 22%, and the 25 that gain
+most gain 12 to 62%, 40 to 90 fF each. The two nets above gained 36% and 70%. The repairs judge such nets without the fill, and leave a small driver
+on them while the path has slack.
+
+Release 1.5's layout ``flow_r41`` holds every bound (``signoff_r29``): the largest setup
+loss is 0.506 ns, at port 4's periodic table, against a worst slack of +0.937 ns, and
++0.432 ns is left. The flow still puts no bound on fill-coupled nets, so the margin
+depends on where placement puts the long nets of each layout.

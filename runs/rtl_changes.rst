@@ -384,3 +384,61 @@ Found with the mend and not changed, because no fault of release 1.4 calls for i
 - A K pulse of about 30 clk_core cycles on an idle classic bus leaves the lane's
   receiver active, so the lane waits for a free line and starts nothing more. No SOF
   followed in the 8 microframes of that scratch run, and release 1.3 does the same.
+
+Release 1.5
+-----------
+
+Release 1.5 mends one fault of release 1.4's RTL (commit eef8f54) in the lanes' receive
+path, and changes nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - commit
+     - change
+     - fault
+   * - 1e0152d
+     - ``serial_engine`` ends a receive as an error once the line has stayed at J for 7
+       bit times, and abandons any receive as an error 2\ :sup:`17` clk_core cycles
+       after its start of packet, counted by a 17-bit age per port behind its own clock
+       gate. ``rx_active`` is also 1 while the line is at SE0 outside a packet.
+       ``classic_xact`` loses its own abandon in ``S_RECV`` and the flush it sent, and
+       its wait count keeps the 11 bits that it reads.
+     - A K of a few bit times on an idle classic bus (a packet begun and abandoned, or
+       a K shorter than one bit time) put the receiver into its data state, which only
+       an SE0 ended. The 2\ :sup:`17`-cycle abandon ran only while the lane waited for
+       an answer, so in every other state the receive held the lane for good: no SOF or
+       keep-alive at the next microframe-0 ticks, and no transaction on that port.
+
+The SE0 rule is part of the mend. Without it, the bench run ``errors`` failed on a
+device answer with a bit-stuffing violation at J followed by its EOP: the receive
+ended at the seventh J bit, the EOP came while the receiver was idle, and the lane
+began its next packet 5 clk_core cycles after the EOP's SE0-to-J transition, where
+the Interface chapter asks for 2 bit times (``port 2: lane starts a packet 5.0 clk_core
+cycles after the SE0-to-J transition of the device's EOP, under 20``).
+
+Synthesis counts 38,310 logic cells (166 more than release 1.4), 8,439 flops and 254
+clock gates: the four ages add 68 flops and four gates, and the wait counts' unread
+bits and the flush take 28 flops away.
+
+A new part of the bench run ``low_speed`` (case command ``kpulse``) lets idle devices
+drive K for 3.5 bit times on a low-speed and a full-speed port and for 8 clk_core
+cycles on another full-speed port, inside a frame. The next frame start must give
+every port its keep-alive or SOF within 24 clk_core cycles, which the testbench now
+fails at that point, and a control IN on each low-speed port and a bulk IN on each
+full-speed port must return their data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - RTL, with the testbench and model of the release
+     - result
+   * - eef8f54 (release 1.4)
+     - ``low_speed`` fails, the other eleven runs pass: ``port 1: no SOF or keep-alive
+       within 24 clk_core cycles of the frame start`` (ports 2 and 4 too), then ``answer
+       NYET[1] 96 , expected DATA0[11] ...`` for the transfers on ports 1, 2 and 4.
+       Port 3, which saw no K, completes its transfer.
+   * - 1e0152d
+     - all twelve runs pass.

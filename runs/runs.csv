@@ -101,3 +101,6 @@ signoff_r27,record sign-off of flow_r38: SIGNOFF PASS; fill bound -0.036 ns fail
 flow_r39,release 1.4 layout in a clean clone; same DEF as flow_r38,0.836,0.000,0.061,0,0,
 signoff_r28,release sign-off of flow_r39 (same DEF as flow_r38); fill bound -0.036 ns failed,0.893,,0.043,0,0,
 drc_extra_r38,extra DRC rules on flow_r38 (filled GDS),,,,,0,
+flow_r40,release 1.5 RTL (1e0152d) to GDS in a working tree,0.957,0.000,0.059,0,0,
+flow_r41,release 1.5 RTL at b321e0f to GDS from an empty build folder; same DEF as flow_r40,0.957,0.000,0.059,0,0,
+signoff_r29,record sign-off of flow_r41: SIGNOFF PASS; 17 of 17 steps passed,0.937,,0.025,0,0,

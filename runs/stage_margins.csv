@@ -99,3 +99,7 @@ flow_r39,synthesis,-0.678,0.050,0.836,0.837,-1.514,-1.515,yes,yes
 flow_r39,placement,0.916,0.100,0.836,0.837,0.080,0.079,yes,yes
 flow_r39,clock_tree,1.069,0.350,0.836,0.837,0.233,0.232,yes,yes
 flow_r39,global_route,0.473,0.050,0.836,0.837,-0.363,-0.364,yes,yes
+flow_r41,synthesis,0.016,0.050,0.957,0.957,-0.941,-0.941,yes,no
+flow_r41,placement,1.050,0.100,0.957,0.957,0.093,0.093,yes,no
+flow_r41,clock_tree,1.030,0.350,0.957,0.957,0.073,0.073,yes,no
+flow_r41,global_route,0.682,0.050,0.957,0.957,-0.275,-0.275,yes,no
