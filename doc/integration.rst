@@ -101,15 +101,15 @@ What the models leave out
   ``shift``, since case analysis holds them. The resets carry recovery checks
   against both clocks, but not the block's own one-period bound on them. In
   ``shift``, ``scan_en`` is bounded into the ``clk_core`` flops in the same way, and
-  the slow model gives it 0.13 ns more setup slack than the flat block on ``flow_r38``
-  (``signoff_r27``), because it credits the capture clock's latency (run record
+  the slow model gives it 0.77 ns more setup slack than the flat block on ``flow_r41``
+  (``signoff_r29``), because it credits the capture clock's latency (run record
   ``handoff``).
 - No internal path of the block is in the models.
 - Power comes from one workload, the bench run ``workload`` with all four classic
   buses busy, on the final netlist at the typical corner and without glitches
-  (23.7 mW in run ``signoff_r27``). The eight SRAMs drew 0.0045 mW together in that
-  workload (run ``signoff_full2``), while one write on every clk_core cycle would
-  cost each of them 2.8 mW (23.5 pJ a write in the typical Liberty).
+  (23.6 mW in run ``signoff_r29``). The eight SRAMs drew 0.0045 mW together in that
+  run, while one write on every clk_core cycle would cost each of them 2.8 mW
+  (23.5 pJ a write in the typical Liberty).
 
 
 Outline
@@ -263,7 +263,7 @@ no net. No fill stands in the notch or within 5 um of the L's outline, notch edg
 included, and only Metal5 fill covers the SRAMs. The GDS also carries the L as one
 polygon on layer 189/0, over which the kit's density deck measures.
 
-.. list-table:: Fill of layout ``flow_r38`` (fill check, and the density run of ``signoff_r27``)
+.. list-table:: Fill of layout ``flow_r41`` (fill check, and the density run of ``signoff_r29``)
    :header-rows: 1
 
    * - layer
@@ -275,37 +275,37 @@ polygon on layer 189/0, over which the kit's density deck measures.
      - 2,188
      - 1.40
      - 35.70%
-     - 32.55%
+     - 32.54%
    * - GatPoly
      - none
      - 0
      - 23.30%
      - no windowed rule
    * - Metal1
-     - 49,830
-     - 14.77
-     - 42.20%
+     - 50,392
+     - 14.87
+     - 42.28%
      - 31.94%
    * - Metal2
-     - 84,006
-     - 26.27
-     - 41.09%
-     - 33.26%
+     - 84,820
+     - 26.42
+     - 41.15%
+     - 33.68%
    * - Metal3
-     - 61,434
-     - 20.74
-     - 40.20%
-     - 31.39%
+     - 61,189
+     - 20.47
+     - 39.91%
+     - 29.69%
    * - Metal4
-     - 57,821
-     - 25.76
-     - 42.45%
-     - 33.03%
+     - 58,572
+     - 25.64
+     - 42.15%
+     - 31.03%
    * - Metal5
-     - 78,614
-     - 40.36
-     - 50.45%
-     - 35.03%
+     - 78,001
+     - 40.44
+     - 50.54%
+     - 33.53%
    * - TopMetal1
      - 11,068
      - 33.64
@@ -325,7 +325,7 @@ inside the L. Every window meets the kit's range there, at least 25% and at most
 65% of Activ and 75% of each metal. The kit's deck counts a window's part outside
 the 189/0 boundary as empty, so it fails the windows that overlap the notch (six on
 Activ and on Metal1 to Metal4, and five on Metal5, in the density run of
-``signoff_r27``), although their parts inside the L meet the range. The chip judges
+``signoff_r29``), although their parts inside the L meet the range. The chip judges
 those windows with the PHY in the notch.
 
 At the seam the chip must keep the following:
@@ -342,10 +342,10 @@ At the seam the chip must keep the following:
 
 Sign-off's extraction does not see fill that is on no net. The fill's effect on
 timing is bounded in the run record ``fill_bound`` by tying all of it to VSS and
-taking the largest loss of any endpoint off sign-off's worst slack. On ``flow_r38``
-(``signoff_r27``) this bound leaves +0.019 ns of hold but -0.036 ns of setup at the
-slow corner, so the bound is not met. Timed as a whole with its fill grounded, the
-same layout keeps +0.373 ns of setup and +0.052 ns of hold.
+taking the largest loss of any endpoint off sign-off's worst slack. On ``flow_r41``
+(``signoff_r29``) every bound holds, with +0.432 ns of setup left at the slow corner
+and +0.004 ns of hold at the fast corner. Timed as a whole with its fill grounded,
+the same layout keeps +0.784 ns of setup and +0.024 ns of hold.
 
 
 Supply
@@ -460,6 +460,10 @@ drop down to the feed points, the TopVia2 cuts included.
    * - ``signoff_r27``, release 1.4
      - ``flow_r38``
      - 0.042% (0.505 mV)
+     - 3% (36 mV) on each rail
+   * - ``signoff_r29``, release 1.5
+     - ``flow_r41``
+     - 0.051% (0.612 mV)
      - 3% (36 mV) on each rail
 
 
@@ -674,58 +678,65 @@ the port's live entries in bits 7:0 of ``hc_tt_state``.
 Clock gating and power
 ----------------------
 
-Release 1.4 holds 5,492 of its 8,399 flops behind 250 clock gates, against 5,480 of
-8,352 behind 249 in release 1.2 and 3,226 behind 78 in release 1.1. The gates are
-``sg13g2_slgcp_1`` cells, each with one ``sg13g2_buf_4`` as the root of its subtree,
-and their enables are the load conditions of their registers. The power of the
-workload depends on the traffic, because a gate opens only in the cycles where its
-registers take a new value. In the bench run ``workload``, with all four classic
-buses busy, the flops behind gates saw their clock in 1.3% of the cycles on average.
+Release 1.5 holds 5,560 of its 8,439 flops behind 254 clock gates, against 5,492 of
+8,399 behind 250 in release 1.4, 5,480 of 8,352 behind 249 in release 1.2 and 3,226
+behind 78 in release 1.1. The gates are ``sg13g2_slgcp_1`` cells, each with one
+``sg13g2_buf_4`` as the root of its subtree, and their enables are the load conditions
+of their registers. The power of the workload depends on the traffic, because a gate
+opens only in the cycles where its registers take a new value. In the bench run
+``workload``, with all four classic buses busy, the flops behind gates saw their clock
+in 1.6% of the cycles on average.
 
 .. list-table:: Power of the workload by kind, typical corner
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 25 15 15 15 15 15
 
    * - kind
      - release 1.1 (``signoff_r20``)
      - release 1.2 (``signoff_r21``)
      - release 1.3 (``signoff_r24``)
      - release 1.4 (``signoff_r27``)
+     - release 1.5 (``signoff_r29``)
    * - clock pins of the flops
      - 24.03 mW
      - 13.72 mW
      - 13.74 mW
      - 13.90 mW
+     - 13.87 mW
    * - clock tree buffers
      - 10.70 mW
      - 8.32 mW
      - 7.92 mW
      - 8.37 mW
+     - 8.35 mW
    * - clock gates
      - 0.14 mW
      - 0.47 mW
      - 0.47 mW
      - 0.47 mW
+     - 0.48 mW
    * - flop data, logic, SRAMs and leakage
      - 0.91 mW
      - 0.85 mW
      - 0.86 mW
      - 0.93 mW
+     - 0.87 mW
    * - total
      - 35.78 mW
      - 23.37 mW
      - 22.99 mW
      - 23.67 mW
+     - 23.56 mW
 
 The split comes from ``make power-report`` on each run's power table and activity. In
 ``shift`` every gate is open, because ``scan_en`` drives each gate's test enable, so
-the chains shift with every flop clocked. At 25 MHz the clock pins of all 8,399 flops
-take about 8.3 mW at the typical corner (39.3 fJ a cycle each, ``signoff_r27``), which
+the chains shift with every flop clocked. At 25 MHz the clock pins of all 8,439 flops
+take about 8.3 mW at the typical corner (39.3 fJ a cycle each, ``signoff_r29``), which
 the chip's test power budget must allow for together with the tree. The gated subtrees
 lengthen the ``clk_core`` tree, and the clock arrival at the slow corner rose from
 1.541 ns in release 1.1 to 1.792 ns in release 1.2. It was 1.841 ns in release 1.3
-(``signoff_r24``) and is 1.622 ns in release 1.4 (``signoff_r27``). The timing models
-carry the arrival in their port arcs.
+(``signoff_r24``) and 1.622 ns in release 1.4 (``signoff_r27``), and is 1.699 ns in
+release 1.5 (``signoff_r29``). The timing models carry the arrival in their port arcs.
 
 
 Scan
@@ -764,7 +775,7 @@ layout's record.
 Spare cells
 -----------
 
-The block holds 80 spare groups for changes in metal only. A change of function
+The block holds 81 spare groups for changes in metal only. A change of function
 after tape-out is made on these cells by an ECO stage, written and run then, that
 reconnects them and routes the changed nets. Every spare instance is named with the
 prefix ``spare_``. Its inputs are tied low by a tie cell of its group, so the spare
@@ -774,7 +785,7 @@ in no scan chain and on no clock tree.
 A base group holds eight cells, and a dense group, placed where 700 or more logic
 cells are nearer to it than to any other group, holds twelve.
 
-.. list-table:: Spare cells of layout ``flow_r38``
+.. list-table:: Spare cells of layout ``flow_r41``
    :header-rows: 1
 
    * - cell
@@ -784,11 +795,11 @@ cells are nearer to it than to any other group, holds twelve.
    * - ``sg13g2_inv_1``
      - 2
      - 2
-     - 160
+     - 162
    * - ``sg13g2_buf_2``
      - 1
      - 1
-     - 80
+     - 81
    * - ``sg13g2_buf_4``
      -
      - 1
@@ -796,15 +807,15 @@ cells are nearer to it than to any other group, holds twelve.
    * - ``sg13g2_nand2_1``
      - 1
      - 2
-     - 107
+     - 108
    * - ``sg13g2_nor2_1``
      - 1
      - 2
-     - 107
+     - 108
    * - ``sg13g2_a21o_1`` (AND-OR)
      - 1
      - 1
-     - 80
+     - 81
    * - ``sg13g2_a22oi_1`` (AND-OR-invert)
      -
      - 1
@@ -812,18 +823,18 @@ cells are nearer to it than to any other group, holds twelve.
    * - ``sg13g2_mux2_1``
      - 1
      - 1
-     - 80
+     - 81
    * - ``sg13g2_dfrbp_1`` (flop with reset)
      - 1
      - 1
-     - 80
+     - 81
    * - ``sg13g2_tielo``
      - 2
      - 4
-     - 214
+     - 216
 
-The 53 base and 27 dense groups hold 748 gates and flops, 1.96% of the 38,144 logic
-cells, and 962 instances in all with the ties. Seventy-one groups stand on a lattice
+The 54 base and 27 dense groups hold 756 gates and flops, 1.97% of the 38,310 logic
+cells, and 972 instances in all with the ties. Seventy-two groups stand on a lattice
 over the core rows of both arms, 308 um by 231 um, moved off the SRAMs and their
 halos, and only where a logic cell, the border of a fenced region or the path of a
 port's net needs them. That path runs from the pin to the centre of the net's loads,
@@ -835,16 +846,16 @@ of a few gates and a flop reaches a group from any logic cell within the Manhatt
 distance below, measured between cell centres and the group's centre on the routed
 block.
 
-.. list-table:: Reach of the spare groups, layout ``flow_r38`` (``make spare-reach`` in ``signoff_r27``)
+.. list-table:: Reach of the spare groups, layout ``flow_r41`` (``make spare-reach`` in ``signoff_r29``)
    :header-rows: 1
 
    * - median
      - 95th percentile
      - largest
      - limit
-   * - 88.5 um
-     - 129.0 um
-     - 140.0 um
+   * - 89.0 um
+     - 128.9 um
+     - 138.8 um
      - 150 um
 
 The distance ignores obstacles, so a fix that routes round an SRAM is longer.
@@ -914,13 +925,13 @@ the Specification, so neither names a run.
      - kind
      - run
    * - static drop at the rule's feed points
-     - 0.042% (0.505 mV)
+     - 0.051% (0.612 mV)
      - measured
-     - ``signoff_r27``
+     - ``signoff_r29``
    * - power of the workload
-     - 23.7 mW
+     - 23.6 mW
      - measured
-     - ``signoff_r27``
+     - ``signoff_r29``
    * - static drop at the rule's worst offset
      - 1.03 mV on VDD, 0.85 mV on VSS
      - measured
@@ -952,7 +963,7 @@ the Specification, so neither names a run.
    * - SRAM power in the workload
      - 0.0045 mW for all eight
      - measured
-     - ``signoff_full2``
+     - ``signoff_r29``
    * - SRAM power at one write a cycle
      - 2.8 mW each
      - estimate, typical Liberty
@@ -960,31 +971,31 @@ the Specification, so neither names a run.
    * - pin centres and core rows
      - pin table, Outline, Keep-outs
      - measured
-     - ``flow_r38``
+     - ``flow_r41``
    * - scan chain lengths
      - chain table
      - measured
-     - ``flow_r38``
+     - ``flow_r41``
    * - fill shapes and windowed coverage inside the L
      - Fill and density
      - measured
-     - ``make fill-check`` on ``flow_r38``
+     - ``make fill-check`` on ``flow_r41``
    * - global densities over the L
      - Fill and density
      - measured
-     - density run of ``signoff_r27``
+     - density run of ``signoff_r29``
    * - spare counts and reach
      - Spare cells
      - measured
-     - ``flow_r38``
+     - ``flow_r41``
    * - power by kind, gates and their open share
      - Clock gating and power
      - measured
-     - ``signoff_r27`` (``make power-report``)
+     - ``signoff_r29`` (``make power-report``)
    * - fill's bound on timing
-     - -0.036 ns of setup and +0.019 ns of hold left, setup short of the bound
+     - +0.432 ns of setup and +0.004 ns of hold left
      - estimate, fill tied to ground
-     - ``signoff_r27`` (``make fill-bound``)
+     - ``signoff_r29`` (``make fill-bound``)
    * - SRAM clearance to the notch
      - 10.81 um and 10.19 um
      - derived from the floorplan script
