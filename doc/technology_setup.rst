@@ -403,16 +403,16 @@ The runs before the two-pass detailed route are not part of the basis. Among the
 ``flow_r12`` read +0.591 ns routed before the ECO against +0.766 ns at global route
 (the run record *flow_r12: the RTL after the second review, to GDS*).
 
-The margins handed over are those of release 1.3, which release 1.4 keeps. Release
-1.2's margins were judged unchanged on ``flow_r32``, the first layout of release 1.3's
-RTL and the first layout outside their basis (``flow_r30``, release 1.2's layout,
-repeats the figures of ``flow_r29``). The clock tree missed: it lost 0.326 ns against
-its margin of 0.150 ns. The stage after the tree predicted +1.060 ns, on the SRAM read
-paths, while the routed block read +0.734 ns on the answer path from port 2's periodic
-table to the complete-split matcher, a net that crosses the die and that the tree's
-wire estimate reads short. The other three stages held. Every layout judged before
-against the margins of its day also missed at one stage, the clock tree on
-``flow_r23`` and ``flow_r27`` and placement on ``flow_r29``.
+The margins handed over are those of release 1.3, which releases 1.4 and 1.5 keep.
+Release 1.2's margins were judged unchanged on ``flow_r32``, the first layout of
+release 1.3's RTL and the first layout outside their basis (``flow_r30``, release
+1.2's layout, repeats the figures of ``flow_r29``). The clock tree missed: it lost
+0.326 ns against its margin of 0.150 ns. The stage after the tree predicted +1.060 ns,
+on the SRAM read paths, while the routed block read +0.734 ns on the answer path from
+port 2's periodic table to the complete-split matcher, a net that crosses the die and
+that the tree's wire estimate reads short. The other three stages held. Every layout
+judged before against the margins of its day also missed at one stage, the clock tree
+on ``flow_r23`` and ``flow_r27`` and placement on ``flow_r29``.
 
 The margins were then derived again with ``flow_r32`` added to the basis, which raised
 the clock tree's margin to 0.350 ns and left the others as they were. These are the
@@ -447,18 +447,22 @@ any refit.
      - -0.158 ns, ``flow_r23``
      - 0.050 ns, -0.429 ns
 
-Release 1.4 was laid out with the same margins, which were not derived again, and
-neither ``flow_r37`` nor ``flow_r38`` is in their basis. On ``flow_r37``, the first
-layout of release 1.4's RTL, two stages missed: placement lost 0.229 ns against its
-0.100 ns, and the clock tree 0.400 ns against its 0.350 ns. Synthesis and global route
-held. On ``flow_r38``, the layout of release 1.4, every stage held, and the clock tree
-lost the most, 0.233 ns before the ECO. Taken into the basis by the rule above, the
-losses of ``flow_r37`` would give placement a margin of 0.250 ns and the clock tree
-one of 0.400 ns.
+Releases 1.4 and 1.5 were laid out with the same margins, which were not derived
+again, and none of ``flow_r37``, ``flow_r38`` and ``flow_r41`` is in their basis. On
+``flow_r37``, the first layout of release 1.4's RTL, two stages missed: placement lost
+0.229 ns against its 0.100 ns, and the clock tree 0.400 ns against its 0.350 ns.
+Synthesis and global route held. On ``flow_r38``, the layout of release 1.4, every
+stage held, and the clock tree lost the most, 0.233 ns before the ECO. On
+``flow_r41``, the layout of release 1.5, every stage held as well. Placement came
+closest to its margin, losing 0.093 ns of its 0.100 ns, the clock tree lost 0.073 ns,
+and the ECO left the routed slack as it was. Taken into the basis by the rule above,
+the losses of ``flow_r37`` would give placement a margin of 0.250 ns and the clock
+tree one of 0.400 ns, while those of ``flow_r38`` and ``flow_r41`` would change no
+margin.
 
-.. list-table:: Release 1.3's margins judged on the layouts of release 1.4 (runs/stage_margins.csv)
+.. list-table:: Release 1.3's margins judged on the layouts of releases 1.4 and 1.5 (runs/stage_margins.csv)
    :header-rows: 1
-   :widths: 16 12 16 16 16 24
+   :widths: 13 9 12 12 12 15 12 15
 
    * - stage
      - margin
@@ -466,35 +470,47 @@ one of 0.400 ns.
      - ``flow_r37``, loss
      - ``flow_r38``, predicted slack
      - ``flow_r38``, loss before and after the ECO
+     - ``flow_r41``, predicted slack
+     - ``flow_r41``, loss
    * - synthesis
      - 0.050 ns
      - -0.678 ns
      - -1.362 ns
      - -0.678 ns
      - -1.514 ns, -1.515 ns
+     - +0.016 ns
+     - -0.941 ns
    * - placement
      - 0.100 ns
      - +0.913 ns
      - 0.229 ns, missed
      - +0.916 ns
      - 0.080 ns, 0.079 ns
+     - +1.050 ns
+     - 0.093 ns
    * - clock tree
      - 0.350 ns
      - +1.084 ns
      - 0.400 ns, missed
      - +1.069 ns
      - 0.233 ns, 0.232 ns
+     - +1.030 ns
+     - 0.073 ns
    * - global route
      - 0.050 ns
      - +0.089 ns
      - -0.595 ns
      - +0.473 ns
      - -0.363 ns, -0.364 ns
+     - +0.682 ns
+     - -0.275 ns
    * - routed, before and after the ECO
      -
      - +0.684 ns, +0.684 ns
      -
      - +0.836 ns, +0.837 ns
+     -
+     - +0.957 ns, +0.957 ns
      -
 
 
@@ -577,10 +593,11 @@ loss from the clock tree rounded up to a step of 0.05 ns, which gives 0.85 ns
 (``SHIFT_SETUP_FLOOR`` in ``flow/config.mk``). At global route and after the ECO it
 keeps more in hand than the losses that follow. The basis is a single layout, and
 a later run with a larger loss widens the floor. Fill is left out, as it is for the
-stage margins. Grounded fill cost ``flow_r27`` up to 0.648 ns of ``shift`` setup at
-one endpoint (Fill), which is less than the floor. On ``flow_r38`` it cost up to
-0.929 ns (``signoff_r27``), which is more than the floor, and ``shift`` setup still
-kept +0.355 ns with that loss taken off.
+stage margins. Grounded fill costs ``flow_r41``, the layout of release 1.5, up to
+0.666 ns of ``shift`` setup at one endpoint (``signoff_r29``, Fill), which is less
+than the floor, and ``shift`` setup keeps +1.789 ns with that loss taken off. It was
+0.648 ns on ``flow_r27``. On ``flow_r38`` it was 0.929 ns, more than the floor, and
+``shift`` setup still kept +0.355 ns.
 
 Where the worst ``shift`` setup slack is under the floor, the hook repairs setup
 under the ``shift`` constraints with the floor as its margin, so that only the
@@ -715,29 +732,36 @@ the largest loss of any endpoint, and the step fails when it falls below zero.
 
 .. list-table:: Grounded fill, sign-off's extraction
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - figure
      - ``flow_r27`` (``signoff_r19``)
      - ``flow_r38`` (``signoff_r27``)
+     - ``flow_r41`` (``signoff_r29``)
    * - wire capacitance added
      - 10.0%
      - 9.2%
+     - 9.6%
    * - added by one layer grounded
      - 0.5% (Metal1) to 2.9% (Metal4, Metal5)
      - 0.5% (Metal1) to 2.7% (Metal4, Metal5)
+     - 0.5% (Metal1) to 2.8% (Metal4)
    * - largest loss at one endpoint, setup and hold
      - 0.65 ns, 0.02 ns
      - 0.93 ns, 0.02 ns
+     - 0.67 ns, 0.02 ns
    * - least setup and hold left with the bound taken off
      - +0.31 ns, +0.038 ns
      - -0.036 ns, +0.019 ns
+     - +0.432 ns, +0.004 ns
 
 A next block on this kit should expect a loss of that order on its longest paths at
-the slow corner. On ``flow_r38`` the bound fails by 0.036 ns of ``func`` setup, at port
-2's lane count (``u_xact.segment_count[6]``), while the layout timed as a whole with
-its fill grounded keeps +0.373 ns of setup. The stage margins leave fill out and were
-not widened for it.
+the slow corner. On ``flow_r41``, the layout of release 1.5, every bound holds. The
+largest loss of ``func`` setup is 0.506 ns, at port 4's periodic table
+(``u_periodic.g_bank[4].entry[32]``), and +0.432 ns is left. On ``flow_r38`` the bound
+failed by 0.036 ns of ``func`` setup, through two long nets behind small cells (run
+record ``fill_bound``, section *Releases 1.4 and 1.5*). The stage margins leave fill
+out and were not widened for it.
 
 
 Correlation on the released layout
@@ -745,43 +769,43 @@ Correlation on the released layout
 
 The method and every earlier run are in the run record *Correlation of the estimates
 with the routed block*, and the targets in the specification's Flow set-up section.
-The figures below are those of layout ``flow_r38``, which release 1.4 was built
-from, as its record run ``signoff_r27`` measured them (``runs/rc_correlation.csv``,
+The figures below are those of layout ``flow_r41``, which release 1.5 was built
+from, as its record run ``signoff_r29`` measured them (``runs/rc_correlation.csv``,
 ``runs/stage_margins.csv`` and the step ``rc_classes``). The extraction is that of the
 block without its fill (Fill).
 
-.. list-table:: Correlation of flow_r38
+.. list-table:: Correlation of flow_r41
    :header-rows: 1
    :widths: 46 38 16
 
    * - figure
-     - ``flow_r38``
+     - ``flow_r41``
      - verdict
-   * - mean capacitance error, 8,185 of the 8,187 nets over 100 um (two have no
-       estimate and count as outside the band)
-     - -1.7%
+   * - mean capacitance error, 8,201 of the 8,202 nets over 100 um (one has no
+       estimate and counts as outside the band)
+     - -1.3%
      - met
    * - nets within 20% of extraction
-     - 96.4%
+     - 96.9%
      - met
    * - total capacitance of these nets, estimate against extraction
-     - -3.8%
+     - -3.2%
      - no target
    * - routed slack against the global-route prediction less its margin
-     - +0.836 ns before the ECO and +0.837 ns after it, against at least +0.423 ns
-       (+0.473 ns less 0.050 ns). The ECO repaired one pin over its capacitance
-       limit.
+     - +0.957 ns before the ECO and after it, against at least +0.632 ns
+       (+0.682 ns less 0.050 ns). The ECO repaired one pin over its capacitance
+       limit and left the worst slack as it was.
      - met
    * - largest stage loss against its margin
-     - clock tree, 0.233 ns against 0.350 ns
+     - placement, 0.093 ns against 0.100 ns
      - within
 
-Of the nets over 100 um, 297 count as outside the 20% band, the two without an
-estimate included, which are neither high nor low. The step ``rc_classes`` sorts them
+Of the nets over 100 um, 257 count as outside the 20% band, the one without an
+estimate included, which is neither high nor low. The step ``rc_classes`` sorts them
 as below. Most of them are routed 200 um or less, and most lie in the timed route that
 the untimed pass left as it was.
 
-.. list-table:: Nets over 100 um outside the band by class, flow_r38
+.. list-table:: Nets over 100 um outside the band by class, flow_r41
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -791,60 +815,60 @@ the untimed pass left as it was.
      - estimate high
      - estimate low
    * - routed up to 200 um
-     - 4,316
-     - 213
-     - 103
-     - 109
+     - 4,085
+     - 174
+     - 77
+     - 97
    * - routed 200 to 500 um
-     - 2,602
-     - 57
-     - 13
-     - 44
-   * - routed 500 to 1,000 um
-     - 903
-     - 24
-     - 4
-     - 19
-   * - routed 1,000 um and over
-     - 366
-     - 3
-     - 0
-     - 3
-   * - timed route only
-     - 3,121
-     - 171
-     - 40
-     - 129
-   * - rerouted untimed
-     - 5,066
-     - 126
-     - 80
-     - 46
-   * - north channel
-     - 729
-     - 19
-     - 12
-     - 7
-   * - ends of the arms
-     - 186
-     - 14
-     - 12
-     - 2
-   * - along the notch's edges
-     - 70
-     - 3
-     - 3
-     - 0
-   * - over the SRAMs
+     - 2,862
+     - 61
      - 23
+     - 38
+   * - routed 500 to 1,000 um
+     - 938
+     - 13
+     - 1
+     - 12
+   * - routed 1,000 um and over
+     - 317
+     - 9
+     - 1
+     - 7
+   * - timed route only
+     - 3,153
+     - 157
+     - 36
+     - 120
+   * - rerouted untimed
+     - 5,049
+     - 100
+     - 66
+     - 34
+   * - north channel
+     - 790
+     - 24
+     - 8
+     - 16
+   * - ends of the arms
+     - 156
+     - 11
+     - 6
+     - 5
+   * - along the notch's edges
+     - 58
+     - 3
+     - 1
+     - 2
+   * - over the SRAMs
+     - 19
+     - 4
      - 0
-     - 0
-     - 0
+     - 4
    * - elsewhere
      - 7,179
-     - 261
-     - 93
-     - 166
+     - 215
+     - 87
+     - 127
 
 The estimates are weakest on nets that cross the SRAM rows. On ``rc_r5`` the worst net
 crosses the north lower row, which the global route passes round its east end while
