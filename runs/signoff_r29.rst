@@ -60,7 +60,8 @@ path is the reset's release into port 4's scheduler, at +2.455 ns. The worst fas
 path in ``func`` runs from port 1's ``lane_enabled`` into port 3's periodic table
 (+0.058 ns). In ``shift`` it runs from ``scan_en`` into port 2's
 ``lane_port_lowspeed`` (+0.025 ns). Hold repair placed 272 delay cells, 242 of them
-on SRAM inputs. Each stage kept its margin, the ECO found nothing to repair, and the
+on SRAM inputs. Each stage kept its margin. The ECO repaired one pin over its capacitance limit (0.330 pF
+against 0.300 pF) with two buffers and two resized cells and no timing path, and the
 routed block's extracted slack before the ECO, +0.957 ns, met the global route's
 prediction less its margin (at least +0.632 ns).
 
