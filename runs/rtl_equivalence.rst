@@ -133,6 +133,9 @@ netlist's own RTL is unchanged.
    * - ``rtl_eq_r6``
      - ``make rtl-equivalence``, RTL of release 1.4 (commit 855b9fd, 250 gates)
      - both equivalent, 63 s with synthesis
+   * - ``rtl_eq_r7``
+     - ``make rtl-equivalence``, RTL of release 1.5 (commit 1e0152d, 254 gates)
+     - both equivalent, 32 s with synthesis
    * - ``rtl_eq_bad_r3``
      - ``make rtl-equivalence-bad``: the microframe timer's count gate misses every SOF after the first
      - own RTL equivalent; against open gates no answer, the search for a relation out of its share at 2,395 s
@@ -163,6 +166,10 @@ holds while the SOF's tick is delayed. The register loads with a good SOF, its o
 condition, so it is not among the kept gates. The patch of ``make
 rtl-equivalence-bad`` was brought to the delayed events of the release 1.4 timer, with
 the same missed load. The target was not run again on release 1.4.
+
+Release 1.5 adds one gate in each serial engine, in front of the receive age, which
+counts on its own condition (a receive under way). ``make rtl-equivalence-bad`` was not
+run again on release 1.5.
 
 What is not covered
 -------------------

@@ -12,7 +12,7 @@ clock; the PHY and its PLL sit in the notch. The specification is in `doc/`
 
 ![routed block](doc/layout.png)
 
-The routed block of layout `flow_r38`, which release 1.4 was built from. Flops, clock
+The routed block of layout `flow_r41`, which release 1.5 was built from. Flops, clock
 gates and SRAMs are coloured by unit: ports 0 to 3 green, yellow, cyan and magenta,
 the four serial engines red above their pins on the south edge, the complete-split
 matcher purple, the FIFOs and UTMI+ units dark green, and the other units blue. Logic
@@ -69,31 +69,31 @@ holds the rounds on port 4 that were added after the record run.
 |---|---|---|---|
 | upstream intake with all four classic buses busy | 100% | 100% | bench `workload` |
 | complete-split response, token in to first response byte out | at most 16 clk_core cycles | 13 in the workload; 16 at most over every run, with rx_active held 7 cycles | bench |
-| workload power, typical corner | at most 24.9 mW, the gating plan's target (Specification, Clock gating), and at least 15% below release 1.1 (30.4 mW) | 23.67 mW, 33.8% below release 1.1 | `signoff_r27` goals |
-| clk_core 120 MHz, clk_utmi 60 MHz: setup at the slow corner | met | +0.893 ns `func`, +1.284 ns `shift` | `signoff_r27` |
-| hold at the fast corner | met | +0.043 ns `func`, +0.043 ns `shift` | `signoff_r27` |
-| setup and hold with the fill tied to ground | met | not shown by the bound: sign-off's worst setup slack less the largest loss of any endpoint is -0.036 ns (port 2's `u_xact.segment_count[6]` loses 0.929 ns), hold +0.019 ns. Timed from sign-off's extraction of the grounded copy, setup is +0.373 ns and hold +0.052 ns | `make fill-bound` in `signoff_r27` |
-| port budgets: UTMI+ 6.7 ns, transceivers 4.2 and 4.6 ns, sideband 3.75 ns | met | met in both modes at both corners | `signoff_r27` |
-| port registers' clock arrival | within 300 ps of the mean (plan, Clock tree) | 151 ps at most, both clocks at every corner | `signoff_r27` |
-| cells (logic, no buffers, ties or spares) | 37,240 planned at PERIODIC_ENTRIES = 6 (plan, Size); bar 60,000 | 38,144, with the gates of release 1.2 and the mends of releases 1.3 and 1.4 | `flow_r38` synthesis |
-| starting utilization over the L | 52% | 52.0% (cells with scan flops, and macros) | `flow_r38` synthesis count |
-| outline, bounding box | at most 3,870,000 um² | 3,869,985 um² | `signoff_r27` goals |
-| static IR drop | 3% per rail | 0.042% (0.50 mV) at the chip's TopMetal2 feed crossings | `signoff_r27` |
-| layer RC at global route: mean of nets over 100 um | within 10% | -1.7% | `flow_r38` |
-| layer RC at global route: nets within 20% | 95% | 96.4% | `flow_r38` |
-| routed, extracted setup slack, before the ECO, against the global-route prediction less its margin | no worse | +0.836 ns against at least +0.423 ns; the ECO found nothing to repair | `flow_r38` |
-| stage margins (synthesis, placement, clock tree, global route) | derived from the record | derived with `flow_r32` in the basis (clock tree 0.350 ns) and judged on layouts outside it: every stage held on `flow_r33`, `flow_r35` and `flow_r38`; on `flow_r37`, the first layout of release 1.4's RTL, placement lost 0.229 ns against its 0.100 ns and the clock tree 0.400 ns against its 0.350 ns | `runs/stage_margins.csv` |
-| `shift` setup in the flow | at least 0.85 ns after the tree, at global route and after the ECO | +1.773, +1.252 and +1.242 ns | `flow_r38` |
-| DRC and LVS | clean | clean on the filled GDS: IHP's main rules and LVS in `signoff_r27` and `signoff_r28`, the extra rules on the same layout | `signoff_r27`, `runs/drc_extra.rst` |
-| density over the L | the kit's rules | every rule but TM2.c, and the six windows over the notch, which the deck counts as empty (below) | `signoff_r27` density run, `make fill-check` |
-| spare cells | 1 to 2% of logic cells, every cell within about 150 um | 748 cells, 1.96%, in 80 groups; 140.0 um at most | `make spare-reach` in `signoff_r27` |
-| clock gates beside their flops | within 50 um of the flops' box | 7.6 um at most, 235 of 250 inside the box | `make gate-placement` in `signoff_r27` |
+| workload power, typical corner | at most 24.9 mW, the gating plan's target (Specification, Clock gating), and at least 15% below release 1.1 (30.4 mW) | 23.56 mW, 34.2% below release 1.1 | `signoff_r29` goals |
+| clk_core 120 MHz, clk_utmi 60 MHz: setup at the slow corner | met | +0.937 ns `func`, +2.455 ns `shift` | `signoff_r29` |
+| hold at the fast corner | met | +0.058 ns `func`, +0.025 ns `shift` | `signoff_r29` |
+| setup and hold with the fill tied to ground | met | met: sign-off's worst slack less the largest loss of any endpoint is +0.432 ns of setup (port 4's periodic table loses 0.506 ns) and +0.004 ns of hold | `make fill-bound` in `signoff_r29` |
+| port budgets: UTMI+ 6.7 ns, transceivers 4.2 and 4.6 ns, sideband 3.75 ns | met | met in both modes at both corners | `signoff_r29` |
+| port registers' clock arrival | within 300 ps of the mean (plan, Clock tree) | 119 ps at most, both clocks at every corner | `signoff_r29` |
+| cells (logic, no buffers, ties or spares) | 37,240 planned at PERIODIC_ENTRIES = 6 (plan, Size); bar 60,000 | 38,310, with the gates of release 1.2 and the mends of releases 1.3 to 1.5 | `flow_r41` synthesis |
+| starting utilization over the L | 52% | 52.0% (cells with scan flops, and macros) | `flow_r41` synthesis count |
+| outline, bounding box | at most 3,870,000 um² | 3,869,985 um² | `signoff_r29` goals |
+| static IR drop | 3% per rail | 0.051% (0.61 mV) at the chip's TopMetal2 feed crossings | `signoff_r29` |
+| layer RC at global route: mean of nets over 100 um | within 10% | -1.3% | `flow_r41` |
+| layer RC at global route: nets within 20% | 95% | 96.9% | `flow_r41` |
+| routed, extracted setup slack, before the ECO, against the global-route prediction less its margin | no worse | +0.957 ns against at least +0.632 ns; the ECO repaired one pin over its capacitance limit and left the slack as it was | `flow_r41` |
+| stage margins (synthesis, placement, clock tree, global route) | derived from the record | derived with `flow_r32` in the basis (clock tree 0.350 ns) and judged on layouts outside it: every stage held on `flow_r33`, `flow_r35`, `flow_r38` and `flow_r41`; on `flow_r37`, the first layout of release 1.4's RTL, placement lost 0.229 ns against its 0.100 ns and the clock tree 0.400 ns against its 0.350 ns | `runs/stage_margins.csv` |
+| `shift` setup in the flow | at least 0.85 ns after the tree, at global route and after the ECO | +2.732, +2.416 and +2.406 ns | `flow_r41` |
+| DRC and LVS | clean | clean on the filled GDS: IHP's main rules and LVS in `signoff_r29` and `signoff_r30`, the extra rules on the same layout | `signoff_r29`, `runs/drc_extra.rst` |
+| density over the L | the kit's rules | every rule but TM2.c, and the six windows over the notch, which the deck counts as empty (below) | `signoff_r29` density run, `make fill-check` |
+| spare cells | 1 to 2% of logic cells, every cell within about 150 um | 756 cells, 1.97%, in 81 groups; 138.8 um at most | `make spare-reach` in `signoff_r29` |
+| clock gates beside their flops | within 50 um of the flops' box | 26.5 um at most, 240 of 254 inside the box | `make gate-placement` in `signoff_r29` |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in `signoff_r27`; 28 of 30, 18 of 20 in `signoff_r28` | `signoff_r27`, `signoff_r28` |
-| coverage of lines and branches | 90% | 97.8%, 90.3% | `signoff_r27` |
-| scan shift through all nine chains | every bit | no mismatch | `make scan-shift` in `signoff_r27` |
-| no unknown control output after reset | none | none, RTL and netlist | `make four-state` in `signoff_r27` |
-| clock gates change no function | proved | proved against the same RTL with every gate open, the gates read as enables | `make rtl-equivalence` (`rtl_eq_r6`) |
-| hand-off views read back | within 2% of the period | worst slacks within 1.1 ps of sign-off's in both modes at every corner, model port slacks within 19 ps of the flat ones, SPEFs identical to sign-off's, supply netlist and antenna figures matching | `make handoff-readback` in `signoff_r27` |
+| coverage of lines and branches | 90% | 97.8%, 90.2% | `signoff_r29` |
+| scan shift through all nine chains | every bit | no mismatch | `make scan-shift` in `signoff_r29` |
+| no unknown control output after reset | none | none, RTL and netlist | `make four-state` in `signoff_r29` |
+| clock gates change no function | proved | proved against the same RTL with every gate open, the gates read as enables | `make rtl-equivalence` (`rtl_eq_r7`) |
+| hand-off views read back | within 2% of the period | worst slacks within 0.4 ps of sign-off's in both modes at every corner, model port slacks within 44 ps of the flat ones, SPEFs identical to sign-off's, supply netlist and antenna figures matching | `make handoff-readback` in `signoff_r29` |
 
 The block is flat, so there is no separate flat-timing script: sign-off's timing is
 already the flat timing.
