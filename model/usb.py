@@ -120,6 +120,25 @@ def first_stuff_byte(data):
     return None
 
 
+def stuff_levels(data):
+    """For each stuffed zero in turn, whether the six ones in front of it hold the line at K."""
+    ones = 1
+    at_k = True  # the SYNC ends at K
+    levels = []
+    for byte in data:
+        for i in range(8):
+            if (byte >> i) & 1:
+                ones += 1
+                if ones == 6:
+                    levels.append(at_k)
+                    at_k = not at_k
+                    ones = 0
+            else:
+                at_k = not at_k
+                ones = 0
+    return levels
+
+
 def packet_bits(data):
     """SYNC, bytes with stuffing, and the three bit times of EOP."""
     return stuffed_bits(data) + 3
