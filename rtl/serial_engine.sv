@@ -365,7 +365,7 @@ module serial_engine (
   logic [6:0] rx_shift;
   logic       rx_bad;
   logic       rx_bit_value;
-  logic       rx_receiving;
+  logic       rx_was_active;
   logic [16:0] rx_age;
   logic       rx_expired;
   logic       rx_idle_line;
@@ -390,14 +390,10 @@ module serial_engine (
   // an edge that meets the middle count restarts the bit, so it is not sampled there
   assign rx_sample = !line_edge && (rx_cycle == (rx_lowspeed ? LS_MIDDLE : FS_MIDDLE));
   assign rx_bit_value = (in_k == rx_prev_k);
-  assign rx_receiving = (rx_phase != RX_IDLE);
-
-  // an SE0 outside a packet, such as the EOP after a packet abandoned on its idle line, holds the
-  // line as a packet does, so the lane's rest counts from its end
-  assign rx_active = rx_receiving || in_se0;
+  assign rx_active = (rx_phase != RX_IDLE);
 
   // a packet that never ends is abandoned 2^17 cycles after its start, whatever the lane does
-  assign rx_expired = rx_receiving && !rx_sop && (rx_age == RECEIVE_LIMIT);
+  assign rx_expired = rx_active && (rx_age == RECEIVE_LIMIT);
 
   // seven bit times of J break the stuffing rule, so the device has left the line idle
   assign rx_idle_line = (rx_ones == 3'd6) && rx_bit_value && !in_k;
@@ -450,12 +446,19 @@ module serial_engine (
               rx_prev_k <= 1'b1;
               rx_sop <= 1'b1;
               rx_bad <= 1'b0;
+            end else if (rx_seen_j && in_se0) begin
+              // an EOP without its packet, such as one after a packet abandoned on its idle line,
+              // holds the line as a packet does, so the lane's rest counts from its end
+              rx_phase <= RX_EOP;
+              rx_ones <= 3'd0;
+              rx_bad <= 1'b1;
             end
           end
           RX_SYNC: begin
             rx_prev_k <= in_k;
             if (in_se0) begin
               rx_phase <= RX_EOP;
+              rx_ones <= 3'd0;
               rx_bad <= 1'b1;
             end else if (rx_bit_value) begin
               rx_phase <= RX_DATA;
@@ -467,6 +470,7 @@ module serial_engine (
             rx_prev_k <= in_k;
             if (in_se0) begin
               rx_phase <= RX_EOP;
+              rx_ones <= 3'd0;
             end else if (rx_idle_line) begin
               rx_phase <= RX_IDLE;
               rx_seen_j <= 1'b1;
@@ -491,6 +495,14 @@ module serial_engine (
               rx_seen_j <= !in_k;
               rx_end <= 1'b1;
               rx_error <= rx_bad || in_k;
+            end else if (rx_ones == 3'd7) begin
+              // an SE0 of 8 bit times is a reset or a detach, not an EOP
+              rx_phase <= RX_IDLE;
+              rx_seen_j <= 1'b0;
+              rx_end <= 1'b1;
+              rx_error <= 1'b1;
+            end else begin
+              rx_ones <= rx_ones + 3'd1;
             end
           end
         endcase
@@ -498,12 +510,23 @@ module serial_engine (
     end
   end
 
-  // receive age
+  // receive age, cleared in the cycle after each receive
+  logic rx_age_load;
   logic rx_age_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_was_active <= 1'b0;
+    end else begin
+      rx_was_active <= rx_active;
+    end
+  end
+
+  assign rx_age_load = rx_active || rx_was_active;
 
   clock_gate u_rx_age_gate (
     .clk         (clk),
-    .enable      (rx_receiving),
+    .enable      (rx_age_load),
     .test_enable (scan_en),
     .gated_clk   (rx_age_clk)
   );
@@ -511,8 +534,8 @@ module serial_engine (
   always_ff @(posedge rx_age_clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_age <= '0;
-    end else if (rx_receiving) begin
-      rx_age <= rx_sop ? 17'd1 : rx_age + 17'd1;
+    end else if (rx_age_load) begin
+      rx_age <= rx_active ? rx_age + 17'd1 : '0;
     end
   end
 
