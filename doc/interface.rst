@@ -870,7 +870,7 @@ specification, sections 11.14 and 11.17 to 11.21).
    * - receive left on an idle line
      - ends as an error once the line has stayed at J for 7 bit times. An SE0 that
        follows is an EOP on the line, which the rest between transactions counts from
-   * - SE0 of 8 bit times
+   * - SE0 of 9 bit times or more
      - a reset or a detach, not an EOP: it ends a receive as an error, and the lane
        takes the line as idle until the next J
    * - receive that never ends

@@ -389,7 +389,7 @@ Release 1.5
 -----------
 
 Release 1.5 mends one fault of release 1.4's RTL (commit eef8f54) in the lanes' receive
-path, and changes nothing else.
+path, and changes nothing else. The mend took two commits.
 
 .. list-table::
    :header-rows: 1
@@ -401,8 +401,7 @@ path, and changes nothing else.
    * - 1e0152d
      - ``serial_engine`` ends a receive as an error once the line has stayed at J for 7
        bit times, and abandons any receive as an error 2\ :sup:`17` clk_core cycles
-       after its start of packet, counted by a 17-bit age per port behind its own clock
-       gate. ``rx_active`` is also 1 while the line is at SE0 outside a packet.
+       after it began, counted by a 17-bit age per port behind its own clock gate.
        ``classic_xact`` loses its own abandon in ``S_RECV`` and the flush it sent, and
        its wait count keeps the 11 bits that it reads.
      - A K of a few bit times on an idle classic bus (a packet begun and abandoned, or
@@ -410,17 +409,27 @@ path, and changes nothing else.
        an SE0 ended. The 2\ :sup:`17`-cycle abandon ran only while the lane waited for
        an answer, so in every other state the receive held the lane for good: no SOF or
        keep-alive at the next microframe-0 ticks, and no transaction on that port.
+   * - fd7a636
+     - An SE0 sample after a J, with the receiver idle, enters the EOP state as an EOP
+       without its packet, which ends at the J as an error. An SE0 of 8 bit times in the
+       EOP state ends the receive as an error, and the receiver needs a J before it
+       starts again. The age clears in the cycle after each receive.
+     - Without the first rule, a device answer with a bit-stuffing violation at J and
+       then its EOP let the lane begin its next packet 5 clk_core cycles after that
+       EOP's SE0-to-J transition, where the Interface chapter asks for 2 bit times.
 
-The SE0 rule is part of the mend. Without it, the bench run ``errors`` failed on a
-device answer with a bit-stuffing violation at J followed by its EOP: the receive
-ended at the seventh J bit, the EOP came while the receiver was idle, and the lane
-began its next packet 5 clk_core cycles after the EOP's SE0-to-J transition, where
-the Interface chapter asks for 2 bit times (``port 2: lane starts a packet 5.0 clk_core
-cycles after the SE0-to-J transition of the device's EOP, under 20``).
+Commit 1e0152d first counted every SE0 on the line as line activity for the EOP that
+follows an abandoned packet. With it the bench run ``errors`` passed, but a scratch
+probe (below) held an SE0 on a detached port's idle line and found the lane busy for as
+long as the SE0 lasted: a Reset_TT and a Stop_TT did not complete within 300,000
+cycles, and completed 377 to 447 cycles after the line returned to J. Before that
+commit an SE0 on an idle line was not activity at all. Commit fd7a636 puts the EOP
+into the receiver's own states, bounded by the SE0 rule and the age. The record run
+``signoff_r29`` and the stopped release run ``signoff_r30`` ran on the RTL of 1e0152d.
 
-Synthesis counts 38,310 logic cells (166 more than release 1.4), 8,439 flops and 254
-clock gates: the four ages add 68 flops and four gates, and the wait counts' unread
-bits and the flush take 28 flops away.
+Synthesis counts 38,319 logic cells (175 more than release 1.4), 8,443 flops and 254
+clock gates: the four ages and their clear add 72 flops and four gates, and the wait
+counts' unread bits and the flush take 28 flops away.
 
 A new part of the bench run ``low_speed`` (case command ``kpulse``) lets idle devices
 drive K for 3.5 bit times on a low-speed and a full-speed port and for 8 clk_core
@@ -442,3 +451,61 @@ full-speed port must return their data.
        Port 3, which saw no K, completes its transfer.
    * - 1e0152d
      - all twelve runs pass.
+   * - fd7a636
+     - all twelve runs pass (with the bench of ccaf0d0, which adds the violations at K).
+
+A scratch probe (benches of ``serial_engine`` alone and of one ``tt_port`` in the
+simulator with the kit's cell models, not committed) ran on the RTL of fd7a636, with
+the RTL of b321e0f for comparison. In clk_core cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - case
+     - full speed
+     - low speed
+   * - K of 1 to 400 cycles on an idle line at every phase: J to the end of the receive,
+       worst
+     - 77
+     - 602
+   * - the same, J at the device to the lane's line free, worst
+     - 99
+     - 764
+   * - held K, toggling or random data without EOP: end of the receive after its start
+     - 131,072 exactly
+     - 131,072 exactly
+   * - SE0 held on an idle line: receive active from, and ended at, after the SE0's start
+     - 7 and 87
+     - 42 and 682
+   * - Reset_TT or Stop_TT on a disabled port with that SE0 held: done after the request
+     - 5
+     - 5, or 1,422 to 1,596 with an IN waiting out its response window
+   * - good packets (305 and 155, 0xFF runs, one of 1,026 bytes): bytes and end
+     - unchanged, no error
+     - unchanged, no error
+
+A K of 5 cycles or less at full speed (40 at low speed) starts no receive. Nine copies
+of the RTL, each breaking one of the new rules, were each caught by a check of the
+probe.
+
+Found by the probe and left as they are:
+
+- A device answer whose bit-stuffing violation holds the line at J and whose EOP comes
+  3 or more full-speed bit times (2 or more low-speed) after the seventh J can meet the
+  lane's next packet, since the lane's rest of 2 bit times counts from the seventh J. At full speed from 4 bit times, and at low speed from 2, the lane's
+  packet begins before the device's SE0, which no receiver rule can see. The lane's
+  receiver becomes active at the first SE0 sample, so the start of such an EOP, up to
+  10 cycles at full speed and 43 at low speed, is not covered.
+- A device that goes on toggling without an EOP holds its port as babble does: each
+  abandon is followed by a new receive 18 cycles later at full speed, and the lane
+  waits until the device stops (Interface chapter, Frame start).
+- On a full-speed port, the receiver keeps the low-speed bit timing of the last
+  transaction that ran through a PRE, so a full-speed K then holds the lane for up to
+  602 cycles, and a full-speed K of 40 cycles or less is not seen at all.
+- A packet left on its idle line and followed by an EOP gives two ends, both errors.
+  The second meets the lane at rest and costs no attempt.
+
+Not run by the probe: ``classic_xact`` with the serial engine alone, scan mode, the
+gate-level netlist, and a receive that never ends meeting the lane in its gap, data or
+handshake states.

@@ -89,3 +89,10 @@ at port 4's ``per_head_ring_start[6]``, is charged to that mode's worst hold pat
 
 The hand-off views read back within their tolerances, and the density configuration
 failed only on its rows in ``signoff/pending``.
+
+The RTL of this run (commit 1e0152d) did not become release 1.5. Its release run
+``signoff_r30`` (a clean clone of ccaf0d0, layout ``flow_r42`` with the same DEF as
+``flow_r41``) had passed every group up to the gate-level simulation when it was
+stopped, because a probe found that an SE0 held on a detached port kept that lane busy
+(``runs/rtl_changes.rst``, Release 1.5). The mend's second commit, fd7a636, was laid out
+as ``flow_r43``.
