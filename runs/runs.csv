@@ -104,3 +104,7 @@ drc_extra_r38,extra DRC rules on flow_r38 (filled GDS),,,,,0,
 flow_r40,release 1.5 RTL (1e0152d) to GDS in a working tree,0.957,0.000,0.059,0,0,
 flow_r41,release 1.5 RTL at b321e0f to GDS from an empty build folder; same DEF as flow_r40,0.957,0.000,0.059,0,0,
 signoff_r29,record sign-off of flow_r41: SIGNOFF PASS; 17 of 17 steps passed,0.937,,0.025,0,0,
+flow_r42,release 1.5 layout at ccaf0d0 in a clean clone; same DEF as flow_r41,0.957,0.000,0.059,0,0,
+signoff_r30,release sign-off of flow_r42: stopped after gatesim (all groups so far passed) when a probe showed an SE0 held on a detached port keeping its lane busy,,,,,,
+flow_r43,release 1.5 RTL (fd7a636) to GDS from an empty build folder,0.717,0.000,0.043,0,0,
+signoff_r31,record sign-off of flow_r43: SIGNOFF PASS; 17 of 17 steps passed,0.684,,0.048,0,0,

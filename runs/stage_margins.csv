@@ -103,3 +103,7 @@ flow_r41,synthesis,0.016,0.050,0.957,0.957,-0.941,-0.941,yes,no
 flow_r41,placement,1.050,0.100,0.957,0.957,0.093,0.093,yes,no
 flow_r41,clock_tree,1.030,0.350,0.957,0.957,0.073,0.073,yes,no
 flow_r41,global_route,0.682,0.050,0.957,0.957,-0.275,-0.275,yes,no
+flow_r43,synthesis,-0.242,0.050,0.717,0.717,-0.959,-0.959,yes,no
+flow_r43,placement,0.930,0.100,0.717,0.717,0.213,0.213,no,no
+flow_r43,clock_tree,1.058,0.350,0.717,0.717,0.341,0.341,yes,no
+flow_r43,global_route,0.494,0.050,0.717,0.717,-0.223,-0.223,yes,no
