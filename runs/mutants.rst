@@ -270,3 +270,33 @@ rounds were added on port 4 (commit 2b4f887), and mutant 25's own run of
 The release run ``signoff_r28`` on that testbench caught 28 of 30 and 18 of 20, with
 19, 23, 104 and 107 surviving. Release 1.3's mutant 33 was not drawn this time, and
 the gap it showed is still open.
+
+Release 1.5
+-----------
+
+Release 1.5's RTL moved the draw again, twice, since its mend took two commits. The
+record run ``signoff_r29`` (RTL of 1e0152d, testbench of commit b321e0f) caught 27 of
+30 in the default draw and 18 of 20 in the control draw (109 and 110 set aside by rule
+and drawn again). The survivors were 19 (``both_rst_n`` stuck at 1), 23
+(``seg_count_q`` never reset) and 32 of the default draw, and 105 (``start_q`` of
+``np_buffers`` never reset) and 108 (bit 1 of ``FRAME_BITS``) of the control draw.
+
+Mutant 32 (``serial_engine.sv:466``, the data state's arm never taken in the logic of
+``rx_bad``, port 4) misses a bit-stuffing violation in a device packet. Since release
+1.5 a violation whose seven ones hold the line at J ends the receive by the idle-line
+rule, so ``rx_bad`` decides only a violation at K, and no answer of the bench put one
+there with a good CRC16. The device answer ``stuffone:N:k`` does (commits daf85a0,
+e68fee7 and 2c705c7): ``errors`` runs it in a bulk, a control and an interrupt IN on
+ports 1 to 4 at full speed and in a control IN behind PRE on port 4, and ``low_speed``
+in an interrupt IN on a low-speed port. With the marking removed in a copy of the RTL,
+for every port and for port 4 alone, ``errors`` fails where the lane ACKs the damaged
+packet::
+
+  [1738698116] mismatch (case line 276): port 4: unexpected full [1] d2 ; expected | lane full [3] 69 bf c0 ...
+
+The record run ``signoff_r31`` (RTL of fd7a636, testbench of ccaf0d0, with those
+answers) caught 27 of 30 and 18 of 20. The survivors were 9 (``receiving`` of
+``utmi_rx`` never reset), 19 and 23 of the default draw, and 105 and 108 of the control
+draw, all of the kinds that survived in earlier releases, and the reasoning above holds
+for them. The same mutation of ``rx_bad`` was drawn again as mutant 32
+(``serial_engine.sv:469``) and was caught by ``errors``.
