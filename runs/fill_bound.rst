@@ -79,7 +79,10 @@ nets over 20 fF the median gains 6.4% and the top tenth over 22%, and the 25 tha
 most gain 12 to 62%, 40 to 90 fF each. The two nets above gained 36% and 70%. The repairs judge such nets without the fill, and leave a small driver
 on them while the path has slack.
 
-Release 1.5's layout ``flow_r41`` holds every bound (``signoff_r29``): the largest setup
-loss is 0.506 ns, at port 4's periodic table, against a worst slack of +0.937 ns, and
-+0.432 ns is left. The flow still puts no bound on fill-coupled nets, so the margin
-depends on where placement puts the long nets of each layout.
+Both layouts of release 1.5's RTL hold every bound. On ``flow_r41`` (``signoff_r29``)
+the largest setup loss is 0.506 ns, at port 4's periodic table, against a worst slack
+of +0.937 ns, and +0.432 ns is left. On ``flow_r43`` (``signoff_r31``), the layout of
+the release, it is 0.604 ns, at port 4's ``req_done``, against +0.684 ns, and +0.080 ns
+is left; the grounded fill adds 9.3% of wire capacitance there, and up to 84% on a
+single net of over 20 fF. The flow still puts no bound on fill-coupled nets, so the
+margin depends on where placement puts the long nets of each layout.
