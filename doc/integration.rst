@@ -101,13 +101,13 @@ What the models leave out
   ``shift``, since case analysis holds them. The resets carry recovery checks
   against both clocks, but not the block's own one-period bound on them. In
   ``shift``, ``scan_en`` is bounded into the ``clk_core`` flops in the same way, and
-  the slow model gives it 0.77 ns more setup slack than the flat block on ``flow_r41``
-  (``signoff_r29``), because it credits the capture clock's latency (run record
+  the slow model gives it 0.58 ns more setup slack than the flat block on ``flow_r43``
+  (``signoff_r31``), because it credits the capture clock's latency (run record
   ``handoff``).
 - No internal path of the block is in the models.
 - Power comes from one workload, the bench run ``workload`` with all four classic
   buses busy, on the final netlist at the typical corner and without glitches
-  (23.6 mW in run ``signoff_r29``). The eight SRAMs drew 0.0045 mW together in that
+  (23.5 mW in run ``signoff_r31``). The eight SRAMs drew 0.0045 mW together in that
   run, while one write on every clk_core cycle would cost each of them 2.8 mW
   (23.5 pJ a write in the typical Liberty).
 
@@ -263,7 +263,7 @@ no net. No fill stands in the notch or within 5 um of the L's outline, notch edg
 included, and only Metal5 fill covers the SRAMs. The GDS also carries the L as one
 polygon on layer 189/0, over which the kit's density deck measures.
 
-.. list-table:: Fill of layout ``flow_r41`` (fill check, and the density run of ``signoff_r29``)
+.. list-table:: Fill of layout ``flow_r43`` (fill check, and the density run of ``signoff_r31``)
    :header-rows: 1
 
    * - layer
@@ -274,38 +274,38 @@ polygon on layer 189/0, over which the kit's density deck measures.
    * - Activ
      - 2,188
      - 1.40
-     - 35.70%
+     - 35.68%
      - 32.54%
    * - GatPoly
      - none
      - 0
-     - 23.30%
+     - 23.27%
      - no windowed rule
    * - Metal1
-     - 50,392
-     - 14.87
+     - 50,316
+     - 14.88
      - 42.28%
      - 31.94%
    * - Metal2
-     - 84,820
-     - 26.42
-     - 41.15%
-     - 33.68%
+     - 84,439
+     - 26.57
+     - 41.32%
+     - 33.12%
    * - Metal3
-     - 61,189
-     - 20.47
-     - 39.91%
-     - 29.69%
+     - 59,446
+     - 20.35
+     - 40.03%
+     - 29.80%
    * - Metal4
-     - 58,572
-     - 25.64
-     - 42.15%
-     - 31.03%
+     - 57,844
+     - 26.14
+     - 42.74%
+     - 32.15%
    * - Metal5
-     - 78,001
-     - 40.44
-     - 50.54%
-     - 33.53%
+     - 78,209
+     - 40.88
+     - 50.87%
+     - 34.51%
    * - TopMetal1
      - 11,068
      - 33.64
@@ -325,7 +325,7 @@ inside the L. Every window meets the kit's range there, at least 25% and at most
 65% of Activ and 75% of each metal. The kit's deck counts a window's part outside
 the 189/0 boundary as empty, so it fails the windows that overlap the notch (six on
 Activ and on Metal1 to Metal4, and five on Metal5, in the density run of
-``signoff_r29``), although their parts inside the L meet the range. The chip judges
+``signoff_r31``), although their parts inside the L meet the range. The chip judges
 those windows with the PHY in the notch.
 
 At the seam the chip must keep the following:
@@ -342,10 +342,10 @@ At the seam the chip must keep the following:
 
 Sign-off's extraction does not see fill that is on no net. The fill's effect on
 timing is bounded in the run record ``fill_bound`` by tying all of it to VSS and
-taking the largest loss of any endpoint off sign-off's worst slack. On ``flow_r41``
-(``signoff_r29``) every bound holds, with +0.432 ns of setup left at the slow corner
-and +0.004 ns of hold at the fast corner. Timed as a whole with its fill grounded,
-the same layout keeps +0.784 ns of setup and +0.024 ns of hold.
+taking the largest loss of any endpoint off sign-off's worst slack. On ``flow_r43``
+(``signoff_r31``) every bound holds, with +0.080 ns of setup left at the slow corner
+and +0.021 ns of hold at the fast corner. Timed as a whole with its fill grounded,
+the same layout keeps +0.564 ns of setup and +0.029 ns of hold.
 
 
 Supply
@@ -461,9 +461,9 @@ drop down to the feed points, the TopVia2 cuts included.
      - ``flow_r38``
      - 0.042% (0.505 mV)
      - 3% (36 mV) on each rail
-   * - ``signoff_r29``, release 1.5
-     - ``flow_r41``
-     - 0.051% (0.612 mV)
+   * - ``signoff_r31``, release 1.5
+     - ``flow_r43``
+     - 0.045% (0.539 mV)
      - 3% (36 mV) on each rail
 
 
@@ -678,7 +678,7 @@ the port's live entries in bits 7:0 of ``hc_tt_state``.
 Clock gating and power
 ----------------------
 
-Release 1.5 holds 5,560 of its 8,439 flops behind 254 clock gates, against 5,492 of
+Release 1.5 holds 5,560 of its 8,443 flops behind 254 clock gates, against 5,492 of
 8,399 behind 250 in release 1.4, 5,480 of 8,352 behind 249 in release 1.2 and 3,226
 behind 78 in release 1.1. The gates are ``sg13g2_slgcp_1`` cells, each with one
 ``sg13g2_buf_4`` as the root of its subtree, and their enables are the load conditions
@@ -696,19 +696,19 @@ in 1.6% of the cycles on average.
      - release 1.2 (``signoff_r21``)
      - release 1.3 (``signoff_r24``)
      - release 1.4 (``signoff_r27``)
-     - release 1.5 (``signoff_r29``)
+     - release 1.5 (``signoff_r31``)
    * - clock pins of the flops
      - 24.03 mW
      - 13.72 mW
      - 13.74 mW
      - 13.90 mW
-     - 13.87 mW
+     - 13.89 mW
    * - clock tree buffers
      - 10.70 mW
      - 8.32 mW
      - 7.92 mW
      - 8.37 mW
-     - 8.35 mW
+     - 8.23 mW
    * - clock gates
      - 0.14 mW
      - 0.47 mW
@@ -720,23 +720,23 @@ in 1.6% of the cycles on average.
      - 0.85 mW
      - 0.86 mW
      - 0.93 mW
-     - 0.87 mW
+     - 0.90 mW
    * - total
      - 35.78 mW
      - 23.37 mW
      - 22.99 mW
      - 23.67 mW
-     - 23.56 mW
+     - 23.50 mW
 
 The split comes from ``make power-report`` on each run's power table and activity. In
 ``shift`` every gate is open, because ``scan_en`` drives each gate's test enable, so
-the chains shift with every flop clocked. At 25 MHz the clock pins of all 8,439 flops
-take about 8.3 mW at the typical corner (39.3 fJ a cycle each, ``signoff_r29``), which
+the chains shift with every flop clocked. At 25 MHz the clock pins of all 8,443 flops
+take about 8.3 mW at the typical corner (39.3 fJ a cycle each, ``signoff_r31``), which
 the chip's test power budget must allow for together with the tree. The gated subtrees
 lengthen the ``clk_core`` tree, and the clock arrival at the slow corner rose from
 1.541 ns in release 1.1 to 1.792 ns in release 1.2. It was 1.841 ns in release 1.3
-(``signoff_r24``) and 1.622 ns in release 1.4 (``signoff_r27``), and is 1.699 ns in
-release 1.5 (``signoff_r29``). The timing models carry the arrival in their port arcs.
+(``signoff_r24``) and 1.622 ns in release 1.4 (``signoff_r27``), and is 1.896 ns in
+release 1.5 (``signoff_r31``). The timing models carry the arrival in their port arcs.
 
 
 Scan
@@ -785,7 +785,7 @@ in no scan chain and on no clock tree.
 A base group holds eight cells, and a dense group, placed where 700 or more logic
 cells are nearer to it than to any other group, holds twelve.
 
-.. list-table:: Spare cells of layout ``flow_r41``
+.. list-table:: Spare cells of layout ``flow_r43``
    :header-rows: 1
 
    * - cell
@@ -803,15 +803,15 @@ cells are nearer to it than to any other group, holds twelve.
    * - ``sg13g2_buf_4``
      -
      - 1
-     - 27
+     - 28
    * - ``sg13g2_nand2_1``
      - 1
      - 2
-     - 108
+     - 109
    * - ``sg13g2_nor2_1``
      - 1
      - 2
-     - 108
+     - 109
    * - ``sg13g2_a21o_1`` (AND-OR)
      - 1
      - 1
@@ -819,7 +819,7 @@ cells are nearer to it than to any other group, holds twelve.
    * - ``sg13g2_a22oi_1`` (AND-OR-invert)
      -
      - 1
-     - 27
+     - 28
    * - ``sg13g2_mux2_1``
      - 1
      - 1
@@ -831,10 +831,10 @@ cells are nearer to it than to any other group, holds twelve.
    * - ``sg13g2_tielo``
      - 2
      - 4
-     - 216
+     - 218
 
-The 54 base and 27 dense groups hold 756 gates and flops, 1.97% of the 38,310 logic
-cells, and 972 instances in all with the ties. Seventy-two groups stand on a lattice
+The 53 base and 28 dense groups hold 760 gates and flops, 1.98% of the 38,319 logic
+cells, and 978 instances in all with the ties. Seventy-two groups stand on a lattice
 over the core rows of both arms, 308 um by 231 um, moved off the SRAMs and their
 halos, and only where a logic cell, the border of a fenced region or the path of a
 port's net needs them. That path runs from the pin to the centre of the net's loads,
@@ -846,16 +846,16 @@ of a few gates and a flop reaches a group from any logic cell within the Manhatt
 distance below, measured between cell centres and the group's centre on the routed
 block.
 
-.. list-table:: Reach of the spare groups, layout ``flow_r41`` (``make spare-reach`` in ``signoff_r29``)
+.. list-table:: Reach of the spare groups, layout ``flow_r43`` (``make spare-reach`` in ``signoff_r31``)
    :header-rows: 1
 
    * - median
      - 95th percentile
      - largest
      - limit
-   * - 89.0 um
-     - 128.9 um
-     - 138.8 um
+   * - 89.4 um
+     - 129.2 um
+     - 138.9 um
      - 150 um
 
 The distance ignores obstacles, so a fix that routes round an SRAM is longer.
@@ -925,13 +925,13 @@ the Specification, so neither names a run.
      - kind
      - run
    * - static drop at the rule's feed points
-     - 0.051% (0.612 mV)
+     - 0.045% (0.539 mV)
      - measured
-     - ``signoff_r29``
+     - ``signoff_r31``
    * - power of the workload
-     - 23.6 mW
+     - 23.5 mW
      - measured
-     - ``signoff_r29``
+     - ``signoff_r31``
    * - static drop at the rule's worst offset
      - 1.03 mV on VDD, 0.85 mV on VSS
      - measured
@@ -963,7 +963,7 @@ the Specification, so neither names a run.
    * - SRAM power in the workload
      - 0.0045 mW for all eight
      - measured
-     - ``signoff_r29``
+     - ``signoff_r31``
    * - SRAM power at one write a cycle
      - 2.8 mW each
      - estimate, typical Liberty
@@ -971,31 +971,31 @@ the Specification, so neither names a run.
    * - pin centres and core rows
      - pin table, Outline, Keep-outs
      - measured
-     - ``flow_r41``
+     - ``flow_r43``
    * - scan chain lengths
      - chain table
      - measured
-     - ``flow_r41``
+     - ``flow_r43``
    * - fill shapes and windowed coverage inside the L
      - Fill and density
      - measured
-     - ``make fill-check`` on ``flow_r41``
+     - ``make fill-check`` on ``flow_r43``
    * - global densities over the L
      - Fill and density
      - measured
-     - density run of ``signoff_r29``
+     - density run of ``signoff_r31``
    * - spare counts and reach
      - Spare cells
      - measured
-     - ``flow_r41``
+     - ``flow_r43``
    * - power by kind, gates and their open share
      - Clock gating and power
      - measured
-     - ``signoff_r29`` (``make power-report``)
+     - ``signoff_r31`` (``make power-report``)
    * - fill's bound on timing
-     - +0.432 ns of setup and +0.004 ns of hold left
+     - +0.080 ns of setup and +0.021 ns of hold left
      - estimate, fill tied to ground
-     - ``signoff_r29`` (``make fill-bound``)
+     - ``signoff_r31`` (``make fill-bound``)
    * - SRAM clearance to the notch
      - 10.81 um and 10.19 um
      - derived from the floorplan script
