@@ -448,17 +448,19 @@ any refit.
      - 0.050 ns, -0.429 ns
 
 Releases 1.4 and 1.5 were laid out with the same margins, which were not derived
-again, and none of ``flow_r37``, ``flow_r38`` and ``flow_r41`` is in their basis. On
+again, and none of ``flow_r37``, ``flow_r38`` and ``flow_r43`` is in their basis. On
 ``flow_r37``, the first layout of release 1.4's RTL, two stages missed: placement lost
 0.229 ns against its 0.100 ns, and the clock tree 0.400 ns against its 0.350 ns.
 Synthesis and global route held. On ``flow_r38``, the layout of release 1.4, every
 stage held, and the clock tree lost the most, 0.233 ns before the ECO. On
-``flow_r41``, the layout of release 1.5, every stage held as well. Placement came
-closest to its margin, losing 0.093 ns of its 0.100 ns, the clock tree lost 0.073 ns,
-and the ECO left the routed slack as it was. Taken into the basis by the rule above,
+``flow_r43``, the layout of release 1.5, placement missed: it lost 0.213 ns against its
+0.100 ns. Placement predicted +0.930 ns, on the SRAM read paths, while the routed block
+read +0.717 ns in the complete-split matcher, from ``token_port[3]`` to
+``read_bytes[6]``. The clock tree lost 0.341 ns of its 0.350 ns, synthesis and global
+route held, and the ECO had nothing to repair. Taken into the basis by the rule above,
 the losses of ``flow_r37`` would give placement a margin of 0.250 ns and the clock
-tree one of 0.400 ns, while those of ``flow_r38`` and ``flow_r41`` would change no
-margin.
+tree one of 0.400 ns, those of ``flow_r43`` would give placement 0.250 ns as well, and
+those of ``flow_r38`` would change no margin.
 
 .. list-table:: Release 1.3's margins judged on the layouts of releases 1.4 and 1.5 (runs/stage_margins.csv)
    :header-rows: 1
@@ -470,47 +472,47 @@ margin.
      - ``flow_r37``, loss
      - ``flow_r38``, predicted slack
      - ``flow_r38``, loss before and after the ECO
-     - ``flow_r41``, predicted slack
-     - ``flow_r41``, loss
+     - ``flow_r43``, predicted slack
+     - ``flow_r43``, loss
    * - synthesis
      - 0.050 ns
      - -0.678 ns
      - -1.362 ns
      - -0.678 ns
      - -1.514 ns, -1.515 ns
-     - +0.016 ns
-     - -0.941 ns
+     - -0.242 ns
+     - -0.959 ns
    * - placement
      - 0.100 ns
      - +0.913 ns
      - 0.229 ns, missed
      - +0.916 ns
      - 0.080 ns, 0.079 ns
-     - +1.050 ns
-     - 0.093 ns
+     - +0.930 ns
+     - 0.213 ns, missed
    * - clock tree
      - 0.350 ns
      - +1.084 ns
      - 0.400 ns, missed
      - +1.069 ns
      - 0.233 ns, 0.232 ns
-     - +1.030 ns
-     - 0.073 ns
+     - +1.058 ns
+     - 0.341 ns
    * - global route
      - 0.050 ns
      - +0.089 ns
      - -0.595 ns
      - +0.473 ns
      - -0.363 ns, -0.364 ns
-     - +0.682 ns
-     - -0.275 ns
+     - +0.494 ns
+     - -0.223 ns
    * - routed, before and after the ECO
      -
      - +0.684 ns, +0.684 ns
      -
      - +0.836 ns, +0.837 ns
      -
-     - +0.957 ns, +0.957 ns
+     - +0.717 ns, +0.717 ns
      -
 
 
@@ -593,9 +595,9 @@ loss from the clock tree rounded up to a step of 0.05 ns, which gives 0.85 ns
 (``SHIFT_SETUP_FLOOR`` in ``flow/config.mk``). At global route and after the ECO it
 keeps more in hand than the losses that follow. The basis is a single layout, and
 a later run with a larger loss widens the floor. Fill is left out, as it is for the
-stage margins. Grounded fill costs ``flow_r41``, the layout of release 1.5, up to
-0.666 ns of ``shift`` setup at one endpoint (``signoff_r29``, Fill), which is less
-than the floor, and ``shift`` setup keeps +1.789 ns with that loss taken off. It was
+stage margins. Grounded fill costs ``flow_r43``, the layout of release 1.5, up to
+0.628 ns of ``shift`` setup at one endpoint (``signoff_r31``, Fill), which is less
+than the floor, and ``shift`` setup keeps +1.845 ns with that loss taken off. It was
 0.648 ns on ``flow_r27``. On ``flow_r38`` it was 0.929 ns, more than the floor, and
 ``shift`` setup still kept +0.355 ns.
 
@@ -737,28 +739,28 @@ the largest loss of any endpoint, and the step fails when it falls below zero.
    * - figure
      - ``flow_r27`` (``signoff_r19``)
      - ``flow_r38`` (``signoff_r27``)
-     - ``flow_r41`` (``signoff_r29``)
+     - ``flow_r43`` (``signoff_r31``)
    * - wire capacitance added
      - 10.0%
      - 9.2%
-     - 9.6%
+     - 9.3%
    * - added by one layer grounded
      - 0.5% (Metal1) to 2.9% (Metal4, Metal5)
      - 0.5% (Metal1) to 2.7% (Metal4, Metal5)
-     - 0.5% (Metal1) to 2.8% (Metal4)
+     - 0.5% (Metal1) to 2.7% (Metal4, Metal5)
    * - largest loss at one endpoint, setup and hold
      - 0.65 ns, 0.02 ns
      - 0.93 ns, 0.02 ns
-     - 0.67 ns, 0.02 ns
+     - 0.63 ns, 0.03 ns
    * - least setup and hold left with the bound taken off
      - +0.31 ns, +0.038 ns
      - -0.036 ns, +0.019 ns
-     - +0.432 ns, +0.004 ns
+     - +0.080 ns, +0.021 ns
 
 A next block on this kit should expect a loss of that order on its longest paths at
-the slow corner. On ``flow_r41``, the layout of release 1.5, every bound holds. The
-largest loss of ``func`` setup is 0.506 ns, at port 4's periodic table
-(``u_periodic.g_bank[4].entry[32]``), and +0.432 ns is left. On ``flow_r38`` the bound
+the slow corner. On ``flow_r43``, the layout of release 1.5, every bound holds. The
+largest loss of ``func`` setup is 0.604 ns, at the request flag
+``g_port[3].u_tt_port.req_done``, and +0.080 ns is left. On ``flow_r38`` the bound
 failed by 0.036 ns of ``func`` setup, through two long nets behind small cells (run
 record ``fill_bound``, section *Releases 1.4 and 1.5*). The stage margins leave fill
 out and were not widened for it.
@@ -769,43 +771,42 @@ Correlation on the released layout
 
 The method and every earlier run are in the run record *Correlation of the estimates
 with the routed block*, and the targets in the specification's Flow set-up section.
-The figures below are those of layout ``flow_r41``, which release 1.5 was built
-from, as its record run ``signoff_r29`` measured them (``runs/rc_correlation.csv``,
+The figures below are those of layout ``flow_r43``, which release 1.5 was built
+from, as its record run ``signoff_r31`` measured them (``runs/rc_correlation.csv``,
 ``runs/stage_margins.csv`` and the step ``rc_classes``). The extraction is that of the
 block without its fill (Fill).
 
-.. list-table:: Correlation of flow_r41
+.. list-table:: Correlation of flow_r43
    :header-rows: 1
    :widths: 46 38 16
 
    * - figure
-     - ``flow_r41``
+     - ``flow_r43``
      - verdict
-   * - mean capacitance error, 8,201 of the 8,202 nets over 100 um (one has no
-       estimate and counts as outside the band)
-     - -1.3%
+   * - mean capacitance error, the 8,367 nets over 100 um
+     - -1.5%
      - met
    * - nets within 20% of extraction
-     - 96.9%
+     - 95.8%
      - met
    * - total capacitance of these nets, estimate against extraction
-     - -3.2%
+     - -3.3%
      - no target
    * - routed slack against the global-route prediction less its margin
-     - +0.957 ns before the ECO and after it, against at least +0.632 ns
-       (+0.682 ns less 0.050 ns). The ECO repaired one pin over its capacitance
-       limit and left the worst slack as it was.
+     - +0.717 ns before the ECO and after it, against at least +0.444 ns
+       (+0.494 ns less 0.050 ns). The routed block met setup, hold and the
+       electrical limits, so the ECO repaired nothing.
      - met
    * - largest stage loss against its margin
-     - placement, 0.093 ns against 0.100 ns
-     - within
+     - placement, 0.213 ns against 0.100 ns (the clock tree 0.341 ns against
+       0.350 ns)
+     - missed
 
-Of the nets over 100 um, 257 count as outside the 20% band, the one without an
-estimate included, which is neither high nor low. The step ``rc_classes`` sorts them
-as below. Most of them are routed 200 um or less, and most lie in the timed route that
+Of the nets over 100 um, 348 lie outside the 20% band. The step ``rc_classes`` sorts
+them as below. Most of them are routed 200 um or less, and most lie in the timed route that
 the untimed pass left as it was.
 
-.. list-table:: Nets over 100 um outside the band by class, flow_r41
+.. list-table:: Nets over 100 um outside the band by class, flow_r43
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -815,60 +816,60 @@ the untimed pass left as it was.
      - estimate high
      - estimate low
    * - routed up to 200 um
-     - 4,085
-     - 174
-     - 77
-     - 97
-   * - routed 200 to 500 um
-     - 2,862
-     - 61
-     - 23
-     - 38
-   * - routed 500 to 1,000 um
-     - 938
-     - 13
-     - 1
-     - 12
-   * - routed 1,000 um and over
-     - 317
-     - 9
-     - 1
-     - 7
-   * - timed route only
-     - 3,153
-     - 157
-     - 36
-     - 120
-   * - rerouted untimed
-     - 5,049
+     - 4,388
+     - 231
      - 100
-     - 66
-     - 34
-   * - north channel
-     - 790
-     - 24
-     - 8
-     - 16
-   * - ends of the arms
-     - 156
-     - 11
-     - 6
-     - 5
-   * - along the notch's edges
-     - 58
-     - 3
-     - 1
-     - 2
-   * - over the SRAMs
-     - 19
+     - 131
+   * - routed 200 to 500 um
+     - 2,670
+     - 76
+     - 32
+     - 44
+   * - routed 500 to 1,000 um
+     - 965
+     - 32
      - 4
+     - 28
+   * - routed 1,000 um and over
+     - 344
+     - 9
      - 0
+     - 9
+   * - timed route only
+     - 3,351
+     - 207
+     - 52
+     - 155
+   * - rerouted untimed
+     - 5,016
+     - 141
+     - 84
+     - 57
+   * - north channel
+     - 685
+     - 14
+     - 6
+     - 8
+   * - ends of the arms
+     - 149
+     - 5
      - 4
+     - 1
+   * - along the notch's edges
+     - 57
+     - 2
+     - 1
+     - 1
+   * - over the SRAMs
+     - 25
+     - 3
+     - 0
+     - 3
    * - elsewhere
-     - 7,179
-     - 215
-     - 87
-     - 127
+     - 7,451
+     - 324
+     - 125
+     - 199
 
 The estimates are weakest on nets that cross the SRAM rows. On ``rc_r5`` the worst net
 crosses the north lower row, which the global route passes round its east end while
