@@ -60,7 +60,7 @@ Releases 1.4 and 1.5
 --------------------
 
 On release 1.4's layout ``flow_r38`` the bound failed by 0.036 ns (``signoff_r27``). Its
-worst-losing endpoint, port 2's ``u_xact.segment_count[6]``, was traced again on the
+worst-losing endpoint, ``g_port[2].u_tt_port.u_xact.segment_count[6]``, was traced again on the
 same DEF rebuilt at commit eef8f54, timed from sign-off's extraction at the slow corner
 in ``func``. Two nets on the path, both long and driven by small cells, take most of the
 loss:
@@ -80,9 +80,9 @@ most gain 12 to 62%, 40 to 90 fF each. The two nets above gained 36% and 70%. Th
 on them while the path has slack.
 
 Both layouts of release 1.5's RTL hold every bound. On ``flow_r41`` (``signoff_r29``)
-the largest setup loss is 0.506 ns, at port 4's periodic table, against a worst slack
+the largest setup loss is 0.506 ns, at ``g_port[3]``'s periodic table, against a worst slack
 of +0.937 ns, and +0.432 ns is left. On ``flow_r43`` (``signoff_r31``), the layout of
-the release, it is 0.604 ns, at port 4's ``req_done``, against +0.684 ns, and +0.080 ns
+the release, it is 0.604 ns, at ``g_port[3].u_tt_port.req_done``, against +0.684 ns, and +0.080 ns
 is left; the grounded fill adds 9.3% of wire capacitance there, and up to 84% on a
 single net of over 20 fF. The flow still puts no bound on fill-coupled nets, so the
 margin depends on where placement puts the long nets of each layout.

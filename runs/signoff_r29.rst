@@ -56,9 +56,9 @@ spare groups, cells, reach      80, 748, 140.0   81, 756, 138.8
 
 The worst ``func`` setup path at the slow corner runs in the complete-split matcher,
 from ``token_port[0]`` to ``read_addr[5]``, at +0.937 ns. The worst ``shift`` setup
-path is the reset's release into port 4's scheduler, at +2.455 ns. The worst fast hold
-path in ``func`` runs from port 1's ``lane_enabled`` into port 3's periodic table
-(+0.058 ns). In ``shift`` it runs from ``scan_en`` into port 2's
+path is the reset's release into ``g_port[3]``'s scheduler, at +2.455 ns. The worst fast hold
+path in ``func`` runs from ``g_port[0].u_tt_port.lane_enabled`` into ``g_port[2]``'s periodic table
+(+0.058 ns). In ``shift`` it runs from ``scan_en`` into ``g_port[1]``'s
 ``lane_port_lowspeed`` (+0.025 ns). Hold repair placed 272 delay cells, 242 of them
 on SRAM inputs. Each stage kept its margin. The ECO repaired one pin over its capacitance limit (0.330 pF
 against 0.300 pF) with two buffers and two resized cells and no timing path, and the
@@ -82,9 +82,9 @@ holds::
   shift  slow  setup  +2.4551 - 0.6659 = +1.7892  holds
   shift  fast  hold   +0.0253 - 0.0215 = +0.0038  holds
 
-The largest setup loss is 0.506 ns, at port 4's periodic table (``g_bank[4].entry[32]``)
+The largest setup loss is 0.506 ns, at ``g_port[3]``'s periodic table (``g_bank[4].entry[32]``)
 in ``func``. The hold bound in ``shift`` has 4 ps left: the largest hold loss, 0.022 ns
-at port 4's ``per_head_ring_start[6]``, is charged to that mode's worst hold path, from
+at ``g_port[3]``'s ``per_head_ring_start[6]``, is charged to that mode's worst hold path, from
 ``scan_en``, at +0.025 ns.
 
 The hand-off views read back within their tolerances, and the density configuration

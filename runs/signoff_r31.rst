@@ -56,8 +56,8 @@ spare groups, cells, reach      80, 748, 140.0   81, 756, 138.8   81, 760, 138.9
 
 The worst ``func`` setup path at the slow corner runs in the complete-split matcher,
 from ``token_port[3]`` to ``read_bytes[6]``, at +0.684 ns. The worst ``shift`` setup
-path is ``rst_core_n``'s one-period bound into port 4's periodic table, at +2.473 ns.
-The worst fast hold path, the same in both modes, runs inside port 1's periodic table
+path is ``rst_core_n``'s one-period bound into ``g_port[3]``'s periodic table, at +2.473 ns.
+The worst fast hold path, the same in both modes, runs inside ``g_port[0]``'s periodic table
 from ``order_bits[5]`` to ``g_bank[4].key[15]`` (+0.048 ns). Hold repair placed 338
 delay cells, 277 of them on SRAM inputs.
 
@@ -83,7 +83,7 @@ bound holds::
   shift  slow  setup  +2.4731 - 0.6282 = +1.8449  holds
   shift  fast  hold   +0.0476 - 0.0264 = +0.0212  holds
 
-The largest setup loss is 0.604 ns, at port 4's ``req_done``, against a worst slack of
+The largest setup loss is 0.604 ns, at ``g_port[3].u_tt_port.req_done``, against a worst slack of
 +0.684 ns at another endpoint, so 0.080 ns is left.
 
 The hand-off views read back within their tolerances (worst slacks within 1.1 ps of
