@@ -35,6 +35,21 @@ with no marker. The run took 85 minutes, beside the record and release runs, and
 ``extra0`` alone took 71 of them. The density rules run in the density configuration
 of ``make signoff`` (``runs/signoff_r19.rst``).
 
+Release 1.5
+-----------
+
+Run ``drc_extra_r43`` took the filled GDS of ``flow_r43``, the layout of the record run
+``signoff_r31``, whose DEF is the same file as that of ``flow_r44`` (the release run
+``signoff_r32``)::
+
+  PASS  drc          3 of 3 items passed, 2165 s
+          note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
+          note: density was not checked
+
+The GDS matched the database, and each deck, main and extra, ran to the end with no
+marker (0 items in the reports). The run took 36 minutes on 3 cores, beside the release
+run and a CI run.
+
 Release 1.4
 -----------
 

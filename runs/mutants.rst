@@ -300,3 +300,7 @@ answers) caught 27 of 30 and 18 of 20. The survivors were 9 (``receiving`` of
 draw, all of the kinds that survived in earlier releases, and the reasoning above holds
 for them. The same mutation of ``rx_bad`` was drawn again as mutant 32
 (``serial_engine.sv:469``) and was caught by ``errors``.
+
+The release run ``signoff_r32`` on the same RTL and testbench counted 28 of 30 and 18
+of 20: mutant 9, a survivor of ``signoff_r31``, was proved equivalent there, and 19, 23,
+105 and 108 survived.

@@ -108,3 +108,6 @@ flow_r42,release 1.5 layout at ccaf0d0 in a clean clone; same DEF as flow_r41,0.
 signoff_r30,release sign-off of flow_r42: stopped after gatesim (all groups so far passed) when a probe showed an SE0 held on a detached port keeping its lane busy,,,,,,
 flow_r43,release 1.5 RTL (fd7a636) to GDS from an empty build folder,0.717,0.000,0.043,0,0,
 signoff_r31,record sign-off of flow_r43: SIGNOFF PASS; 17 of 17 steps passed,0.684,,0.048,0,0,
+flow_r44,release 1.5 layout in a clean clone of 4d2bbc7; same DEF as flow_r43,0.717,0.000,0.043,0,0,
+signoff_r32,release sign-off of flow_r44 (same DEF as flow_r43): SIGNOFF PASS; 17 of 17 steps passed,0.684,,0.048,0,0,
+drc_extra_r43,extra DRC rules on flow_r43 (filled GDS),,,,,0,

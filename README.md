@@ -12,7 +12,7 @@ clock; the PHY and its PLL sit in the notch. The specification is in `doc/`
 
 ![routed block](doc/layout.png)
 
-The routed block of layout `flow_r41`, which release 1.5 was built from. Flops, clock
+The routed block of layout `flow_r43`, which release 1.5 was built from. Flops, clock
 gates and SRAMs are coloured by unit: ports 0 to 3 green, yellow, cyan and magenta,
 the four serial engines red above their pins on the south edge, the complete-split
 matcher purple, the FIFOs and UTMI+ units dark green, and the other units blue. Logic
@@ -29,39 +29,38 @@ edge and the UTMI+ pins and clocks on the notch's west edge.
 | 1.2 | 6577b38 (the commits after it add records and documents, and let `make rtl-equivalence` fetch the history in a shallow clone) | `signoff_r22` | `flow_r31`, the same DEF as `flow_r30` |
 | 1.3 | bff7809 (the commits after it add records and documents) | `signoff_r25` | `flow_r36`, the same DEF as `flow_r35` |
 | 1.4 | ad90970 (the commits after it add records and documents, and bring the coverage quoted in the density rows of `signoff/pending` to the new layout) | `signoff_r28` | `flow_r39`, the same DEF as `flow_r38` |
+| 1.5 | 4d2bbc7 (the commits after it add records and documents, and bring the coverage quoted in the density rows of `signoff/pending` to the new layout) | `signoff_r32` | `flow_r44`, the same DEF as `flow_r43` |
 
-Release 1.4 mends one fault of release 1.3's RTL in the periodic timing and changes
-nothing else (`runs/rtl_changes.rst`, Release 1.4). A periodic start chosen in the last
-cycles before the tick into a+3 began on the classic bus just after that tick and ran,
-and a complete-split in between could be answered ERR for the entry that then ran, so
-the device handed over its data and the host never got them. The microframe timer now
-holds each SOF and lost-SOF event 3 cycles before the ports see it, and sends the
-undelayed event ahead as an early tick. From the early tick on, a lane starts no entry
-that the tick makes late, and a start already chosen that still waits for the idle
-line ends as late. The latest token now begins 2 clk_core cycles before the tick, and
-the lanes' SOFs begin 14 to 21 cycles after the end of the host's SOF (11 to 18 before).
-Release 1.3 mended six faults of release 1.2's lanes and periodic timing, listed in the
-same record.
+Release 1.5 mends one fault of release 1.4's RTL in the lanes' receive path and
+changes nothing else (`runs/rtl_changes.rst`, Release 1.5). A K of a few bit times on an
+idle classic bus, a packet that a device begins and abandons, left the port's receiver
+in its data state, which only an SE0 ended, so that lane started nothing more on its
+port, SOFs and keep-alives included. The serial engine now ends a receive as an error
+once the line has stayed at J for 7 bit times, and abandons any receive 2^17 clk_core
+cycles after it began, whatever the lane is doing. An EOP that follows an abandoned
+packet is received as an EOP without its packet, so the rest before the lane's next
+start still counts from it, and an SE0 of 9 bit times or more (a reset or a detach)
+ends a receive. Release 1.4 mended a periodic start chosen just before its tick into
+a+3, and release 1.3 six faults of release 1.2, listed in the same record.
 
-The testbench checks, for every periodic transaction of every run, that no entry whose
-token begins in or after the cycle of its tick into a+3 runs, and that no entry answered
-ERR starts afterwards. A new part of `protocol_cases` sweeps the start of an interrupt
-IN over a lost-SOF tick, cycle by cycle. It fails on release 1.3's RTL and passes on
-release 1.4's. The mend adds 42 flops, 22 of them in the timer, while the spare groups
-hold one flop each and stand outside the clock tree and the scan chains, so the block
-was laid out again from synthesis. The spare plan now also reaches the paths of the
-ports' nets, along which repair puts buffers where no logic stands.
+A new part of the bench run `low_speed` lets idle devices drive K for 3.5 bit times on
+a low-speed and a full-speed port and for 8 clk_core cycles on another full-speed port.
+The next frame start must give each port its keep-alive or SOF within 24 clk_core
+cycles, and a transfer on each port must return its data. It fails on release 1.4's
+RTL and passes on release 1.5's. Device answers whose bit-stuffing violation holds the
+line at K (`stuffone:N:k`) were added to `errors` and `low_speed` for a mutant that
+missed such a violation. The mend adds four 17-bit receive ages with a clock gate
+each, registers that the spare groups cannot supply outside the clock tree, so the
+block was laid out again from synthesis, and no ECO in metal was written.
 
-Its release run `signoff_r28` (`make signoff RELEASE=1` in a clean clone of ad90970
+Its release run `signoff_r32` (`make signoff RELEASE=1` in a clean clone of 4d2bbc7
 placed beside the locked limits) gave SIGNOFF PASS under the release bars: nothing
 pending in the main configuration, and the lock, the goals (the power target among
-them) and the record of `signoff_r27` compared. The density configuration ran the
+them) and the record of `signoff_r31` compared. The density configuration ran the
 kit's main and density rules and LVS on the same filled GDS and failed only on its rows
-in `signoff/pending` (below). Of the 17 steps of `make signoff`, 16 passed and the fill
-bound failed (below). Its layout `flow_r39` has the same DEF as `flow_r38`, on which
-the record run `signoff_r27` (`make signoff RECORD=1`) measured the figures in the
-tables below. The release run caught one mutant more (28 of 30), since its testbench
-holds the rounds on port 4 that were added after the record run.
+in `signoff/pending` (below). All 17 steps of `make signoff` passed, the fill bound
+among them. Its layout `flow_r44` has the same DEF as `flow_r43`, on which the record
+run `signoff_r31` (`make signoff RECORD=1`) measured the figures in the tables below.
 
 ## Targets and results
 
@@ -69,31 +68,31 @@ holds the rounds on port 4 that were added after the record run.
 |---|---|---|---|
 | upstream intake with all four classic buses busy | 100% | 100% | bench `workload` |
 | complete-split response, token in to first response byte out | at most 16 clk_core cycles | 13 in the workload; 16 at most over every run, with rx_active held 7 cycles | bench |
-| workload power, typical corner | at most 24.9 mW, the gating plan's target (Specification, Clock gating), and at least 15% below release 1.1 (30.4 mW) | 23.56 mW, 34.2% below release 1.1 | `signoff_r29` goals |
-| clk_core 120 MHz, clk_utmi 60 MHz: setup at the slow corner | met | +0.937 ns `func`, +2.455 ns `shift` | `signoff_r29` |
-| hold at the fast corner | met | +0.058 ns `func`, +0.025 ns `shift` | `signoff_r29` |
-| setup and hold with the fill tied to ground | met | met: sign-off's worst slack less the largest loss of any endpoint is +0.432 ns of setup (port 4's periodic table loses 0.506 ns) and +0.004 ns of hold | `make fill-bound` in `signoff_r29` |
-| port budgets: UTMI+ 6.7 ns, transceivers 4.2 and 4.6 ns, sideband 3.75 ns | met | met in both modes at both corners | `signoff_r29` |
-| port registers' clock arrival | within 300 ps of the mean (plan, Clock tree) | 119 ps at most, both clocks at every corner | `signoff_r29` |
-| cells (logic, no buffers, ties or spares) | 37,240 planned at PERIODIC_ENTRIES = 6 (plan, Size); bar 60,000 | 38,310, with the gates of release 1.2 and the mends of releases 1.3 to 1.5 | `flow_r41` synthesis |
-| starting utilization over the L | 52% | 52.0% (cells with scan flops, and macros) | `flow_r41` synthesis count |
-| outline, bounding box | at most 3,870,000 um² | 3,869,985 um² | `signoff_r29` goals |
-| static IR drop | 3% per rail | 0.051% (0.61 mV) at the chip's TopMetal2 feed crossings | `signoff_r29` |
-| layer RC at global route: mean of nets over 100 um | within 10% | -1.3% | `flow_r41` |
-| layer RC at global route: nets within 20% | 95% | 96.9% | `flow_r41` |
-| routed, extracted setup slack, before the ECO, against the global-route prediction less its margin | no worse | +0.957 ns against at least +0.632 ns; the ECO repaired one pin over its capacitance limit and left the slack as it was | `flow_r41` |
-| stage margins (synthesis, placement, clock tree, global route) | derived from the record | derived with `flow_r32` in the basis (clock tree 0.350 ns) and judged on layouts outside it: every stage held on `flow_r33`, `flow_r35`, `flow_r38` and `flow_r41`; on `flow_r37`, the first layout of release 1.4's RTL, placement lost 0.229 ns against its 0.100 ns and the clock tree 0.400 ns against its 0.350 ns | `runs/stage_margins.csv` |
-| `shift` setup in the flow | at least 0.85 ns after the tree, at global route and after the ECO | +2.732, +2.416 and +2.406 ns | `flow_r41` |
-| DRC and LVS | clean | clean on the filled GDS: IHP's main rules and LVS in `signoff_r29` and `signoff_r30`, the extra rules on the same layout | `signoff_r29`, `runs/drc_extra.rst` |
-| density over the L | the kit's rules | every rule but TM2.c, and the six windows over the notch, which the deck counts as empty (below) | `signoff_r29` density run, `make fill-check` |
-| spare cells | 1 to 2% of logic cells, every cell within about 150 um | 756 cells, 1.97%, in 81 groups; 138.8 um at most | `make spare-reach` in `signoff_r29` |
-| clock gates beside their flops | within 50 um of the flops' box | 26.5 um at most, 240 of 254 inside the box | `make gate-placement` in `signoff_r29` |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in `signoff_r27`; 28 of 30, 18 of 20 in `signoff_r28` | `signoff_r27`, `signoff_r28` |
-| coverage of lines and branches | 90% | 97.8%, 90.2% | `signoff_r29` |
-| scan shift through all nine chains | every bit | no mismatch | `make scan-shift` in `signoff_r29` |
-| no unknown control output after reset | none | none, RTL and netlist | `make four-state` in `signoff_r29` |
+| workload power, typical corner | at most 24.9 mW, the gating plan's target (Specification, Clock gating), and at least 15% below release 1.1 (30.4 mW) | 23.50 mW, 34.3% below release 1.1 | `signoff_r31` goals |
+| clk_core 120 MHz, clk_utmi 60 MHz: setup at the slow corner | met | +0.684 ns `func`, +2.473 ns `shift` | `signoff_r31` |
+| hold at the fast corner | met | +0.048 ns `func`, +0.048 ns `shift` | `signoff_r31` |
+| setup and hold with the fill tied to ground | met | met: sign-off's worst slack less the largest loss of any endpoint is +0.080 ns of setup (`g_port[3].u_tt_port.req_done` loses 0.604 ns) and +0.021 ns of hold | `make fill-bound` in `signoff_r31` |
+| port budgets: UTMI+ 6.7 ns, transceivers 4.2 and 4.6 ns, sideband 3.75 ns | met | met in both modes at both corners | `signoff_r31` |
+| port registers' clock arrival | within 300 ps of the mean (plan, Clock tree) | 170 ps at most, both clocks at every corner | `signoff_r31` |
+| cells (logic, no buffers, ties or spares) | 37,240 planned at PERIODIC_ENTRIES = 6 (plan, Size); bar 60,000 | 38,319, with the gates of release 1.2 and the mends of releases 1.3 to 1.5 | `flow_r43` synthesis |
+| starting utilization over the L | 52% | 52.0% (cells with scan flops, and macros) | `flow_r43` synthesis count |
+| outline, bounding box | at most 3,870,000 um² | 3,869,985 um² | `signoff_r31` goals |
+| static IR drop | 3% per rail | 0.045% (0.54 mV) at the chip's TopMetal2 feed crossings | `signoff_r31` |
+| layer RC at global route: mean of nets over 100 um | within 10% | -1.5% | `flow_r43` |
+| layer RC at global route: nets within 20% | 95% | 95.8% | `flow_r43` |
+| routed, extracted setup slack, before the ECO, against the global-route prediction less its margin | no worse | +0.717 ns against at least +0.444 ns; the ECO left the slack as it was | `flow_r43` |
+| stage margins (synthesis, placement, clock tree, global route) | derived from the record | derived with `flow_r32` in the basis (clock tree 0.350 ns) and judged on layouts outside it: every stage held on `flow_r33`, `flow_r35`, `flow_r38` and `flow_r41`. On `flow_r37`, the first layout of release 1.4's RTL, placement lost 0.229 ns against its 0.100 ns and the clock tree 0.400 ns against its 0.350 ns. On `flow_r43`, the layout of release 1.5, placement lost 0.213 ns against its 0.100 ns, and the clock tree held with 0.341 ns of its 0.350 ns | `runs/stage_margins.csv` |
+| `shift` setup in the flow | at least 0.85 ns after the tree, at global route and after the ECO | +2.885, +2.420 and +2.423 ns | `flow_r43` |
+| DRC and LVS | clean | clean on the filled GDS: IHP's main rules and LVS in `signoff_r31` and `signoff_r32`, the extra rules on the same layout | `signoff_r31`, `runs/drc_extra.rst` |
+| density over the L | the kit's rules | every rule but TM2.c, and the six windows over the notch, which the deck counts as empty (below) | `signoff_r31` density run, `make fill-check` |
+| spare cells | 1 to 2% of logic cells, every cell within about 150 um | 760 cells, 1.98%, in 81 groups; 138.9 um at most | `make spare-reach` in `signoff_r31` |
+| clock gates beside their flops | within 50 um of the flops' box | 6.7 um at most, 242 of 254 inside the box | `make gate-placement` in `signoff_r31` |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in `signoff_r31`; 28 of 30, 18 of 20 in `signoff_r32` | `signoff_r31`, `signoff_r32` |
+| coverage of lines and branches | 90% | 97.6%, 90.2% | `signoff_r31` |
+| scan shift through all nine chains | every bit | no mismatch | `make scan-shift` in `signoff_r31` |
+| no unknown control output after reset | none | none, RTL and netlist | `make four-state` in `signoff_r31` |
 | clock gates change no function | proved | proved against the same RTL with every gate open, the gates read as enables | `make rtl-equivalence` (`rtl_eq_r7`) |
-| hand-off views read back | within 2% of the period | worst slacks within 0.4 ps of sign-off's in both modes at every corner, model port slacks within 44 ps of the flat ones, SPEFs identical to sign-off's, supply netlist and antenna figures matching | `make handoff-readback` in `signoff_r29` |
+| hand-off views read back | within 2% of the period | worst slacks within 1.1 ps of sign-off's in both modes at every corner, model port slacks within 40 ps of the flat ones, SPEFs identical to sign-off's, supply netlist and antenna figures matching | `make handoff-readback` in `signoff_r31` |
 
 The block is flat, so there is no separate flat-timing script: sign-off's timing is
 already the flat timing.
@@ -130,8 +129,8 @@ Power target), and sign-off holds the figure to it as a goal. The largest groups
 on the free clock load a new value in every cycle and have no load condition to gate:
 the lane's descriptor copies in `tt_port`, the SRAM wrappers' registers, the
 microframe timer's copies for the ports and the periodic table's head registers. They
-hold 2,907 flops in release 1.4, whose clock pins take 13.6 mW of the 23.7 mW
-(`signoff_r27`).
+hold 2,883 flops in release 1.5, whose clock pins take 13.5 mW of the 23.5 mW
+(`signoff_r31`).
 
 ## Hand-off views
 
@@ -157,24 +156,24 @@ on TopMetal2.
 
 ## Spare cells
 
-The block holds 80 spare groups (`spare_` prefix) for changes in metal only: 71 on a
+The block holds 81 spare groups (`spare_` prefix) for changes in metal only: 72 on a
 308 um by 231 um lattice over the core rows of both arms, round the engines' regions
 and along the paths of the ports' nets, and one at each serial engine along the south
-edge, each port scheduler and the complete-split matcher. They hold 160 `sg13g2_inv_1`,
-80 `sg13g2_buf_2`, 27 `sg13g2_buf_4`, 107 `sg13g2_nand2_1`, 107 `sg13g2_nor2_1`, 80
-`sg13g2_a21o_1`, 27 `sg13g2_a22oi_1`, 80 `sg13g2_mux2_1` and 80 `sg13g2_dfrbp_1`, with
-214 `sg13g2_tielo` holding their inputs low. The spare flops stand outside the clock
-tree and the scan chains, so a change that adds registers, such as release 1.4's mend,
-is laid out again from synthesis. A change of logic alone is the one to be made on them
-by an ECO stage in metal only. The integration notes (Spare cells) give the groups' mix
-and reach.
+edge, each port scheduler and the complete-split matcher. They hold 162 `sg13g2_inv_1`,
+81 `sg13g2_buf_2`, 28 `sg13g2_buf_4`, 109 `sg13g2_nand2_1`, 109 `sg13g2_nor2_1`, 81
+`sg13g2_a21o_1`, 28 `sg13g2_a22oi_1`, 81 `sg13g2_mux2_1` and 81 `sg13g2_dfrbp_1`, with
+218 `sg13g2_tielo` holding their inputs low. The spare flops stand outside the clock
+tree and the scan chains, so a change that adds registers, such as the mends of
+releases 1.4 and 1.5, is laid out again from synthesis. A change of logic alone is the
+one to be made on them by an ECO stage in metal only. The integration notes (Spare
+cells) give the groups' mix and reach.
 
 ## Status
 
 Closed: the specification, the protocol models and the design reviews (DR-1 to DR-15,
 R1.1-1 to R1.1-5 and R1.2-1 to R1.2-10 in `doc/design_review.rst`); the RTL of every
 unit at full size, with the clock gates of release 1.2 and the mends of releases 1.3
-and 1.4;
+to 1.5;
 the testbench, its reference model and the reset-domain check; the constraints for
 `func` and `shift`; the flow from synthesis to GDS on the L floorplan, with the serial
 engines bound under their pins, every SRAM 10 um inside the outline, gates placed
@@ -182,14 +181,14 @@ beside their flops, spare groups, metal and front-end fill, the usage-band capac
 estimate, the two-pass detailed route and the timing of `shift` at every repair stage;
 the stage margins derived from the record and judged on layouts outside their basis;
 the workload's power report; the chip's supply feed rule; the hand-off views with
-sign-off's parasitics; releases 1.0 to 1.4.
+sign-off's parasitics; releases 1.0 to 1.5.
 
 Open:
 
 - Three functional cases of release 1.1 read against chapter 11 of the USB 2.0
   specification (F1 to F3 in the review table): the ERR answer to a periodic
   complete-split that matches no entry, the classic frame's start, and six periodic
-  entries per port against the host's budget. Releases 1.3 and 1.4 changed function
+  entries per port against the host's budget. Releases 1.3 to 1.5 changed function
   only by their mends, none of which touches these cases, and a departure is to be
   changed in metal on the spares.
 
@@ -199,27 +198,30 @@ Pending (`signoff/pending`), all under the density configuration:
   layer, and the chip meets it.
 - AFil.g2 and M1Fil.h to M5Fil.h, six 800 um windows each (five on Metal5), all over
   the notch: the kit's deck counts a window's part outside the L as empty. The rows
-  start with 'tool:', and were tried again in `signoff_r27` and `signoff_r28` with the
+  start with 'tool:', and were tried again in `signoff_r31` and `signoff_r32` with the
   same result. The fill check's windows rule stands in and passes, with every window
-  inside the L at 31.4% or more on each layer. The chip judges these windows with the
+  inside the L at 29.8% or more on each layer. The chip judges these windows with the
   PHY in place.
 
 No locked limit was found to misstate the requirements.
 
 Limited or open, each stated where it applies:
 
-- The mutants are drawn from the RTL's text, so release 1.4's draw differs from
-  release 1.3's. In `signoff_r27`, mutants 19 (`both_rst_n` stuck at 1), 23
-  (`seg_count_q` never reset) and 25 of the default draw and 104 (`start_q` of the
-  buffers never reset) and 107 (bit 1 of `FRAME_BITS`) of the control draw survived.
-  Mutant 25 keeps a stale result when a lane drops a start in its token state, on
-  port 4, and the rounds of `protocol_cases` on port 4 were added for it. The release
-  run `signoff_r28` catches it, and 19, 23, 104 and 107 survive there.
+- The mutants are drawn from the RTL's text, so release 1.5's draw differs from
+  release 1.4's. In `signoff_r31`, mutants 9 (`receiving` of `utmi_rx` never reset),
+  19 (`both_rst_n` stuck at 1) and 23 (`seg_count_q` never reset) of the default draw
+  and 105 (`start_q` of the buffers never reset) and 108 (bit 1 of `FRAME_BITS`) of the
+  control draw survived. In the release run `signoff_r32` mutant 9 was proved
+  equivalent, so it counted 28 of 30 and 18 of 20. In the record run of the first form
+  of the mend, `signoff_r29`, mutant 32 missed a bit-stuffing violation that holds the
+  line at K, and the answers with such a violation were added to `errors` and
+  `low_speed` for it. In `signoff_r31` the same mutation was drawn again and `errors`
+  caught it.
   The others are of the kinds that survived before, answered by their assertions or by
   reasoning (`runs/mutants.rst`). Release 1.3's mutant 33 (a Clear_TT_Buffer that
   meets a running transaction no longer discards its result) was not drawn this time,
   and the testbench gap it showed is still open.
-- Branch coverage is 90.3%, just over its bar of 90%, because the gated registers of
+- Branch coverage is 90.2%, just over its bar of 90%, because the gated registers of
   release 1.2 sit in blocks of their own whose branches repeat their conditions.
 - The clock-gate proof holds `scan_en` at 0. The 78 gates of release 1.1, whose
   registers load by the gate alone, are cells on both sides, and their enables rest on
@@ -228,20 +230,31 @@ Limited or open, each stated where it applies:
   rather than a difference, because every effect of such a miss needs two host packets
   through the receive FIFO. The proof then fails only by its budget
   (`runs/rtl_equivalence.rst`).
-- `make fill-bound` fails on release 1.4's layout, so `make signoff` passes 16 of its
-  17 steps. Port 2's lane count (`g_port[2].u_tt_port.u_xact.segment_count[6]`) loses
-  0.929 ns with the fill grounded, against a worst setup slack of +0.893 ns, so the
-  bound is -0.036 ns. The grounded copy itself, timed from sign-off's extraction, has
-  +0.373 ns of setup and +0.052 ns of hold. The endpoints that lose most end long nets
-  in the lanes that small cells drive, such as the 265 fF select of port 1's data
-  fetch behind a `sg13g2_sdfrbpq_1`, and the flow puts no bound on such nets yet
-  (`runs/signoff_r27.rst`).
-- Found with the mends and left as they are, since no fault of releases 1.3 and 1.4
+- The flow puts no bound on nets that the fill couples strongly. With the fill
+  grounded, sign-off's extraction reads 9.3% more wire capacitance in all, but up to
+  84% more on single nets of over 20 fF, and a small cell that drives such a net slows
+  by far more than its share. On `flow_r43` the fill bound holds with +0.080 ns of
+  setup and +0.021 ns of hold left, while on release 1.4's layout it failed by 0.036 ns
+  (`runs/fill_bound.rst`), so its margin depends on the placement of each layout.
+- Found with the mends and left as they are, since no fault of releases 1.3 to 1.5
   calls for a change: a Reset_TT whose lane clear meets a SOF still waiting for a busy
-  lane cancels that SOF, a late entry counts in `hc_tt_busy` until the lane drops it,
-  and a K pulse of about 30 clk_core cycles on an idle classic bus leaves the lane's
-  receiver active, so that lane starts nothing more, SOFs included, in a scratch run of
-  8 microframes (`runs/rtl_changes.rst`, Releases 1.3 and 1.4).
+  lane cancels that SOF, and a late entry counts in `hc_tt_busy` until the lane drops
+  it (`runs/rtl_changes.rst`, Releases 1.3 and 1.4). The receiver does not mark an EOP
+  that comes inside a byte, so only the CRC16 refuses such a packet (read in the RTL,
+  not run).
+- The bench's new part times the lane's return after a K only to within its next
+  transfer, not to the bit, and tries K lengths of 8, 35 and 280 clk_core cycles. The
+  2^17-cycle abandon, the SE0 bound and every K length from 1 to 400 cycles ran only
+  in a scratch probe of one port (`runs/rtl_changes.rst`, Release 1.5).
+- Found by that probe and left as they are: a device answer whose bit-stuffing
+  violation holds the line at J and whose EOP comes 3 or more full-speed bit times (2
+  or more low-speed) after the seventh J can meet the lane's next packet; a device that
+  goes on toggling without an EOP holds its port as babble does; and on a full-speed
+  port the receiver keeps the low-speed bit timing of the last transaction through a
+  PRE, so a full-speed K there holds the lane for up to 602 cycles.
+- A run whose port hangs waits in its last `sync` beyond the watchdog, so such a run
+  ends on the watchdog after its real errors. From the second part of a run, the
+  model's tick forecasts leave out the SOFs given with `at=`, which `restart` clears.
 - The lanes' SOFs begin 14 to 21 clk_core cycles after the end of the host's SOF, so
   the testbench's limit of 24 leaves 3 cycles.
 - A packet cut by a reset of one domain can be damaged; the next packet is correct
@@ -252,20 +265,19 @@ Limited or open, each stated where it applies:
 - Only the serial engines and the hub sideband are bound to regions. Binding the
   upstream units beside their pins, or whole lanes, overflowed the global route
   (`runs/flow_r16.rst`); the plan says where the free units land.
-- The bench's twelve runs took 178 s in all in `signoff_r27` and 226 s in
-  `signoff_r28`, whose `protocol_cases` holds the rounds on port 4 and ran on a loaded
-  machine. `protocol_cases`, the longest (43 s and 66 s), and `periodic_in` (37 s and 45 s)
-  are about or over the 40 s that the sign-off command suggests for its repeated runs. `make ci`
-  took 67 minutes in a clean clone of commit ad90970 (`bash .ci/run`, 21 of 21 steps
-  passed), beside the release run, with the mutants on 3 cores (`SIGNOFF_CORES=3`):
-  the bench with its mutants took 60 of them, the proof of the clock gates 71 s. That
-  is over the 20 minutes aimed at.
+- The bench's twelve runs took 144 s in all in `signoff_r31` and 122 s in
+  `signoff_r32`. `protocol_cases`, the longest (39 s and 33 s), and `periodic_in` (32 s
+  and 24 s) are about or under the 40 s that the sign-off command suggests for its
+  repeated runs. `make ci` took 47 minutes in a clean clone of commit 4d2bbc7 (`bash
+  .ci/run`, 21 of 21 steps passed), beside the release run, with the mutants on 3 cores
+  (`SIGNOFF_CORES=3`): the bench with its mutants took 43 of them, the proof of the
+  clock gates 38 s. That is over the 20 minutes aimed at.
 - Activ reaches 35.7% over the L against the kit's global minimum of 35%; the Activ
   fill goes only where no row stands.
 - The flow's extractor counts fill on no net and sign-off's does not. The flow's
   records are taken from the block without fill, and the fill's effect is bounded by
   `make fill-bound`, not extracted in sign-off.
-- In `shift`, the slow model of `scan_en` gives 0.32 ns more setup slack than the flat
+- In `shift`, the slow model of `scan_en` gives 0.58 ns more setup slack than the flat
   block, since a model cannot carry the bound without clock latency; the read-back
   prints that port's slack and does not compare it.
 - The shift floor of the flow rests on one layout (`flow_r27`), and hold in `shift`
@@ -276,12 +288,15 @@ Limited or open, each stated where it applies:
 
 RTL freeze was declared at commit 9f32fdb. The changes after it, each called for by
 a case of the second review, a failing test, a mutant survivor, the power of release
-1.2 or a fault of releases 1.2 and 1.3, are listed in `runs/rtl_changes.rst`. The
+1.2 or a fault of releases 1.2 to 1.4, are listed in `runs/rtl_changes.rst`. The
 testbench changed for release 1.3: it models the receive flops of the transceiver
 wrappers and checks the six faults, and each existing run starts with a SOF that only
 synchronizes the timer. For release 1.4 it judges every periodic start against its
 entry's tick into a+3, and its model takes the tick to reach the lanes 8.5 clk_core
 cycles after the clk_utmi edge at which the receive FIFO takes a SOF's end word.
+For release 1.5 a frame start that gives a port no SOF or keep-alive within 24 clk_core
+cycles fails at that point, and a case can let an idle device drive K (`kpulse`) or
+send a bit-stuffing violation at K (`stuffone:N:k`).
 
 ## Using it
 
