@@ -807,8 +807,8 @@ in the same clk_core cycle.
 
 A periodic entry with arrival sequence a may start in microframes a+1 and a+2. An
 entry whose token, or the PRE in front of it, has not begun on the classic bus by
-the tick into a+3 finishes as late (ERR). The translator must not run a transaction too early or too late
-(reference presentation, slide 31). The SOF that synchronizes the timer can fall
+the tick into a+3 finishes as late (ERR). The translator must not run a transaction
+too early or too late (reference presentation, slide 31). The SOF that synchronizes the timer can fall
 anywhere in the host's frame, so it is not a frame start for the lanes. Their first
 microframe-0 tick is that of the first SOF whose frame number differs from the
 synchronizing SOF's, and until it the lanes start nothing, neither SOF nor
@@ -874,8 +874,8 @@ specification, sections 11.14 and 11.17 to 11.21).
      - a reset or a detach, not an EOP: it ends a receive as an error, and the lane
        takes the line as idle until the next J
    * - receive that never ends
-     - abandoned as an error 2\ :sup:`17` clk_core cycles after its start of packet,
-       whatever the lane is doing
+     - abandoned as an error 2\ :sup:`17` clk_core cycles after it began, whatever the
+       lane is doing
    * - attempts for bulk and control
      - 3 in all, then DONE with error
    * - attempts for periodic
