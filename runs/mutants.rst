@@ -304,3 +304,57 @@ for them. The same mutation of ``rx_bad`` was drawn again as mutant 32
 The release run ``signoff_r32`` on the same RTL and testbench counted 28 of 30 and 18
 of 20: mutant 9, a survivor of ``signoff_r31``, was proved equivalent there, and 19, 23,
 105 and 108 survived.
+
+After release 1.5: a cut left by a bad token
+---------------------------------------------
+
+A change to ``csplit_matcher.sv`` line 584, at ``PERIODIC_ENTRIES`` = 6, passed every bench
+run of commit 300285b::
+
+   old: cutting <= (bytes_left != 8'd0) && !(take && (bytes_left == 8'd1));
+   new: cutting <= (bytes_left != 8'd0) || !(take && (bytes_left == 8'd1));
+
+The matcher chooses a complete-split answer before the token packet has ended. When the
+token then proves bad (``utmi_rx_error`` after its last byte, or a fourth byte), the
+matcher marks a cut: one more byte marked last, so that the composer ends the data packet
+that the transmitter drops. It marks it only while data bytes of the answer are still to
+go and its last byte is not taken in that cycle. The change marks a cut after every bad
+token. The composer takes a cut only in its data state, so the mark stays until the next
+data answer, which then goes out at the UTMI+ port with one data byte. Every bad token of
+the bench fell on an answer whose data bytes were all still waiting, where the change
+marks what the design marks.
+
+A new last part of ``errors`` (commit 67bf4d0) sends both token errors on answers with no
+data bytes, NAK, ERR, STALL, ACK and NYET, and a bulk and a periodic DATA packet without
+bytes, and on periodic answers of 2 and 3 bytes with ``utmi_rx_active`` held 1 to 6 clk_utmi
+cycles after the token, so that their bytes have gone to the composer when the token ends.
+Each bad token is followed by a 12-byte answer, which must come whole, and the answers
+left unserved are asked for at the end. A probe of the token's end in a copy of the RTL
+(a ``$display`` at ``token_bad``, not committed) counted, in this part, 32 bad tokens met
+with no byte left (16 on answers without data bytes, 16 after every byte was taken), 2
+met in the cycle in which the last byte is taken (the 3-byte answer at a gap of 3 cycles
+with ``utmi_rx_error`` and at a gap of 2 cycles with a fourth byte), and 6 met before the
+first byte was taken.
+
+Two patches in ``tests/cases/mutants`` apply the change to a copy of the project, as above:
+``cut_after_bad_token`` is the change as filed, and ``cut_at_last_byte`` drops the line's
+``take`` term, which differs from the design only in that second case. Each patch also
+leaves out the assertion ``a_cut_composing``, which fails on both at once, because the
+sign-off command simulates its mutants without assertions. With the bench of commit
+300285b both copies pass all twelve runs. With the new part, ``errors`` fails on each
+(``signoff run signoff/takahe_mtt.toml --only design,bench -j 3``)::
+
+   cut_after_bad_token: [2236463552] mismatch (case line 320): answer DATA0[4] c3 3b 01 6c , expected DATA0[15] c3 3b cd c8 b9 46 f5 62 74 ac c3 96 ...
+   cut_at_last_byte:    [2272564274] mismatch (case line 346): answer DATA0[4] c3 3b 01 6c , expected DATA0[15] c3 3b cd c8 b9 46 f5 62 74 ac c3 96 ...
+
+Line 320 is the answer after the first bad token, on a NAK; line 346 the answer after the
+3-byte answer cut at a gap of 3 cycles. On the RTL as it stands all twelve runs pass.
+
+Limits:
+
+- The cycle in which the last byte is taken is met twice, at one gap each. It rests on
+  the run's PHY settings and on the slip of the free-running clk_utmi, so a change of
+  either can move it off, and the bench itself does not count the case; only the probe
+  did.
+- The change was not drawn by the sign-off command, so no sign-off run counts it. The
+  copies above are the only runs of it.

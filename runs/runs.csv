@@ -111,3 +111,5 @@ signoff_r31,record sign-off of flow_r43: SIGNOFF PASS; 17 of 17 steps passed,0.6
 flow_r44,release 1.5 layout in a clean clone of 4d2bbc7; same DEF as flow_r43,0.717,0.000,0.043,0,0,
 signoff_r32,release sign-off of flow_r44 (same DEF as flow_r43): SIGNOFF PASS; 17 of 17 steps passed,0.684,,0.048,0,0,
 drc_extra_r43,extra DRC rules on flow_r43 (filled GDS),,,,,0,
+flow_r45,release 1.5 RTL to GDS from an empty build folder at commit 67bf4d0; same DEF as flow_r43,0.717,0.000,0.043,0,0,
+signoff_r33,sign-off of flow_r45 with the bench of 67bf4d0 (new part of errors): SIGNOFF PASS; 17 of 17 steps passed,0.684,,0.048,0,0,

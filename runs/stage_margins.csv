@@ -107,3 +107,7 @@ flow_r43,synthesis,-0.242,0.050,0.717,0.717,-0.959,-0.959,yes,no
 flow_r43,placement,0.930,0.100,0.717,0.717,0.213,0.213,no,no
 flow_r43,clock_tree,1.058,0.350,0.717,0.717,0.341,0.341,yes,no
 flow_r43,global_route,0.494,0.050,0.717,0.717,-0.223,-0.223,yes,no
+flow_r45,synthesis,-0.242,0.050,0.717,0.717,-0.959,-0.959,yes,no
+flow_r45,placement,0.930,0.100,0.717,0.717,0.213,0.213,no,no
+flow_r45,clock_tree,1.058,0.350,0.717,0.717,0.341,0.341,yes,no
+flow_r45,global_route,0.494,0.050,0.717,0.717,-0.223,-0.223,yes,no

@@ -62,6 +62,13 @@ in `signoff/pending` (below). All 17 steps of `make signoff` passed, the fill bo
 among them. Its layout `flow_r44` has the same DEF as `flow_r43`, on which the record
 run `signoff_r31` (`make signoff RECORD=1`) measured the figures in the tables below.
 
+After release 1.5 the bench run `errors` gained a part for a fault of the complete-split
+matcher that no run showed (Limited or open, below), and the RTL did not change. The run
+`signoff_r33` (`make signoff` at commit 67bf4d0, layout `flow_r45`, the same DEF as
+`flow_r43`) gave SIGNOFF PASS with that bench, all 17 steps passed, and every figure of the
+tables equal to `signoff_r31`'s but the mutants and the bench's time
+(`runs/signoff_r33.rst`).
+
 ## Targets and results
 
 | target | limit | measured | run |
@@ -87,7 +94,7 @@ run `signoff_r31` (`make signoff RECORD=1`) measured the figures in the tables b
 | density over the L | the kit's rules | every rule but TM2.c, and the six windows over the notch, which the deck counts as empty (below) | `signoff_r31` density run, `make fill-check` |
 | spare cells | 1 to 2% of logic cells, every cell within about 150 um | 760 cells, 1.98%, in 81 groups; 138.9 um at most | `make spare-reach` in `signoff_r31` |
 | clock gates beside their flops | within 50 um of the flops' box | 6.7 um at most, 242 of 254 inside the box | `make gate-placement` in `signoff_r31` |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in `signoff_r31`; 28 of 30, 18 of 20 in `signoff_r32` | `signoff_r31`, `signoff_r32` |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in `signoff_r31`; 28 of 30, 18 of 20 in `signoff_r32` and `signoff_r33` | `signoff_r31`, `signoff_r32`, `signoff_r33` |
 | coverage of lines and branches | 90% | 97.6%, 90.2% | `signoff_r31` |
 | scan shift through all nine chains | every bit | no mismatch | `make scan-shift` in `signoff_r31` |
 | no unknown control output after reset | none | none, RTL and netlist | `make four-state` in `signoff_r31` |
@@ -221,6 +228,17 @@ Limited or open, each stated where it applies:
   reasoning (`runs/mutants.rst`). Release 1.3's mutant 33 (a Clear_TT_Buffer that
   meets a running transaction no longer discards its result) was not drawn this time,
   and the testbench gap it showed is still open.
+- A change of line 584 of `csplit_matcher.sv` passed every bench run of release 1.5: a
+  complete-split token that proves bad marked a cut after any answer, and the next data
+  answer took that cut and went out with one byte. Every bad token of the bench had
+  fallen on an answer with data bytes still to send. The last part of `errors` now sends
+  bad tokens on answers without data bytes and on 2- and 3-byte answers already passed
+  to the transmitter, each followed by a data answer, and fails on that change and on
+  the same line without its `take` term, each applied to a copy of the project
+  (`runs/mutants.rst`, After release 1.5). A token that proves bad in the very cycle in
+  which the last byte is taken is met twice in that part, at one gap each, and a change
+  of the run's PHY settings can move it off. The sign-off command has not drawn the
+  change, so no sign-off run counts it.
 - Branch coverage is 90.2%, just over its bar of 90%, because the gated registers of
   release 1.2 sit in blocks of their own whose branches repeat their conditions.
 - The clock-gate proof holds `scan_en` at 0. The 78 gates of release 1.1, whose
@@ -265,8 +283,9 @@ Limited or open, each stated where it applies:
 - Only the serial engines and the hub sideband are bound to regions. Binding the
   upstream units beside their pins, or whole lanes, overflowed the global route
   (`runs/flow_r16.rst`); the plan says where the free units land.
-- The bench's twelve runs took 144 s in all in `signoff_r31` and 122 s in
-  `signoff_r32`. `protocol_cases`, the longest (39 s and 33 s), and `periodic_in` (32 s
+- The bench's twelve runs took 144 s in all in `signoff_r31`, 122 s in
+  `signoff_r32` and 99 s in `signoff_r33`, with the new part of `errors` (7.3 s for that
+  run). `protocol_cases`, the longest (39 s and 33 s), and `periodic_in` (32 s
   and 24 s) are about or under the 40 s that the sign-off command suggests for its
   repeated runs. `make ci` took 47 minutes in a clean clone of commit 4d2bbc7 (`bash
   .ci/run`, 21 of 21 steps passed), beside the release run, with the mutants on 3 cores
@@ -296,7 +315,8 @@ entry's tick into a+3, and its model takes the tick to reach the lanes 8.5 clk_c
 cycles after the clk_utmi edge at which the receive FIFO takes a SOF's end word.
 For release 1.5 a frame start that gives a port no SOF or keep-alive within 24 clk_core
 cycles fails at that point, and a case can let an idle device drive K (`kpulse`) or
-send a bit-stuffing violation at K (`stuffone:N:k`).
+send a bit-stuffing violation at K (`stuffone:N:k`). After release 1.5, `errors` sends
+bad complete-split tokens on answers with no data byte left to send.
 
 ## Using it
 
