@@ -62,8 +62,8 @@ in `signoff/pending` (below). All 17 steps of `make signoff` passed, the fill bo
 among them. Its layout `flow_r44` has the same DEF as `flow_r43`, on which the record
 run `signoff_r31` (`make signoff RECORD=1`) measured the figures in the tables below.
 
-After release 1.5 the bench run `errors` gained a part for a fault of the complete-split
-matcher that no run showed (Limited or open, below), and the RTL did not change. The run
+After release 1.5 the bench run `errors` has a last part on bad complete-split tokens
+(Limited or open, below), and the RTL is release 1.5's. The run
 `signoff_r33` (`make signoff` at commit 67bf4d0, layout `flow_r45`, the same DEF as
 `flow_r43`) gave SIGNOFF PASS with that bench, all 17 steps passed, and every figure of the
 tables equal to `signoff_r31`'s but the mutants and the bench's time
@@ -228,17 +228,15 @@ Limited or open, each stated where it applies:
   reasoning (`runs/mutants.rst`). Release 1.3's mutant 33 (a Clear_TT_Buffer that
   meets a running transaction no longer discards its result) was not drawn this time,
   and the testbench gap it showed is still open.
-- A change of line 584 of `csplit_matcher.sv` passed every bench run of release 1.5: a
-  complete-split token that proves bad marked a cut after any answer, and the next data
-  answer took that cut and went out with one byte. Every bad token of the bench had
-  fallen on an answer with data bytes still to send. The last part of `errors` now sends
-  bad tokens on answers without data bytes and on 2- and 3-byte answers already passed
-  to the transmitter, each followed by a data answer, and fails on that change and on
+- The last part of `errors` sends bad complete-split tokens on answers without data
+  bytes and on 2- and 3-byte answers already passed to the transmitter, each followed by
+  a data answer. It fails on a change of line 584 of `csplit_matcher.sv` that marks a
+  cut after every bad token, so that the next data answer goes out with one byte, and on
   the same line without its `take` term, each applied to a copy of the project
-  (`runs/mutants.rst`, After release 1.5). A token that proves bad in the very cycle in
-  which the last byte is taken is met twice in that part, at one gap each, and a change
-  of the run's PHY settings can move it off. The sign-off command has not drawn the
-  change, so no sign-off run counts it.
+  (`runs/mutants.rst`, After release 1.5); the bench before that part passes both. A
+  token that proves bad in the very cycle in which the last byte is taken is met twice
+  in that part, at one gap each, and a change of the run's PHY settings can move it off.
+  The sign-off command has not drawn the change, so no sign-off run counts it.
 - Branch coverage is 90.2%, just over its bar of 90%, because the gated registers of
   release 1.2 sit in blocks of their own whose branches repeat their conditions.
 - The clock-gate proof holds `scan_en` at 0. The 78 gates of release 1.1, whose
