@@ -288,7 +288,9 @@ Limited or open, each stated where it applies:
   repeated runs. `make ci` took 47 minutes in a clean clone of commit 4d2bbc7 (`bash
   .ci/run`, 21 of 21 steps passed), beside the release run, with the mutants on 3 cores
   (`SIGNOFF_CORES=3`): the bench with its mutants took 43 of them, the proof of the
-  clock gates 38 s. That is over the 20 minutes aimed at.
+  clock gates 38 s. That is over the 20 minutes aimed at. In a clean clone of commit
+  c78dbbc, with the new part of `errors` and the mutants on 12 cores, it took 18.5
+  minutes (21 of 21 steps passed, the bench with its mutants 924 s).
 - Activ reaches 35.7% over the L against the kit's global minimum of 35%; the Activ
   fill goes only where no row stands.
 - The flow's extractor counts fill on no net and sign-off's does not. The flow's
