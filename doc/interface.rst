@@ -421,6 +421,8 @@ Limits of a reset in mid-traffic
    - When ``rst_utmi_n`` falls after the core has taken a token's good end, the
      serve is recorded but the answer is dropped, so the entry or buffer counts as
      served, as the table above gives.
+   - A packet whose ``rx_active`` low is sampled at the last clk_utmi edge before
+     ``rst_utmi_n`` falls can be lost.
 
 
 Packets the block owns

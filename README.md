@@ -273,8 +273,9 @@ Limited or open, each stated where it applies:
   model's tick forecasts leave out the SOFs given with `at=`, which `restart` clears.
 - The lanes' SOFs begin 14 to 21 clk_core cycles after the end of the host's SOF, so
   the testbench's limit of 24 leaves 3 cycles.
-- A packet cut by a reset of one domain can be damaged; the next packet is correct
-  (Interface chapter, Resets).
+- A packet cut by a reset of one domain can be damaged, and a packet whose rx_active
+  low is sampled at the last clk_utmi edge before rst_utmi_n falls can be lost; the
+  next packet is correct (Interface chapter, Resets).
 - With the PHY holding rx_active for 8 or more clk_utmi cycles after a token, the
   answer waits for it and the 16-cycle limit cannot hold; the integration notes
   state the PHY requirement.
