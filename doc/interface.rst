@@ -870,8 +870,10 @@ specification, sections 11.14 and 11.17 to 11.21).
      - 64 bytes for bulk, control and interrupt, 1,023 bytes for isochronous, and
        the 96 words of a results slot
    * - receive left on an idle line
-     - ends as an error once the line has stayed at J for 7 bit times. An SE0 that
-       follows is an EOP on the line, which the rest between transactions counts from
+     - ends as an error once the line has stayed at J for 16 bit times, longer than
+       the 14 of a packet with one wrong bit, which is received to its EOP. An SE0
+       that follows is an EOP on the line, which the rest between transactions
+       counts from
    * - SE0 of 9 bit times or more
      - a reset or a detach, not an EOP: it ends a receive as an error, and the lane
        takes the line as idle until the next J

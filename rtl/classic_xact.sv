@@ -415,7 +415,7 @@ module classic_xact #(
             slow <= port_lowspeed || (per_head_lowspeed && !per_head_iso);
             follow_open <= per_head_open;
             follow_lost <= 1'b0;
-            streaming <= cmd_periodic && !start_late && !per_head_in && per_head_open;
+            streaming <= cmd_periodic && !start_late && !per_head_in && per_head_iso;
             start_last <= cmd_last_uframe || early_tick;
             per_take <= 1'b1;
             running <= cmd_periodic && !start_late;

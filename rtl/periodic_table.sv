@@ -249,7 +249,7 @@ module periodic_table #(
   logic [ENTRIES-1:0]              run_hit;
   logic                            head_valid;
   logic [3:0]                      head_index;
-  logic                            head_open;
+  logic                            head_stream;
   logic                            late_serve;
   logic [1:0]                      current;
   logic [8:0]                      seg_base;
@@ -379,10 +379,10 @@ module periodic_table #(
     run_stream_next = run_stream;
     open_valid_next = open_valid;
     open_slot_next = open_slot;
-    head_open = 1'b0;
+    head_stream = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (take_hit[i])
-        head_open = entries[i].open;
+        head_stream = keys[i].iso && !keys[i].in;
     end
 
     if (seg_close_q || done_q)
@@ -398,7 +398,7 @@ module periodic_table #(
     if (|take_hit) begin
       run_valid_next = 1'b1;
       run_index_next = per_head_index;
-      run_stream_next = head_open;
+      run_stream_next = head_stream;
     end
 
     if (clear_q) begin
@@ -689,7 +689,8 @@ module periodic_table #(
     end
   end
 
-  // lane-side head registers, showing a long isochronous OUT while it streams
+  // lane-side head registers, showing an isochronous OUT while it runs. The lane chooses to stream from a view
+  // taken before the take, and an end chunk can clear the open mark in between, so the choice reads only the key
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (run_stream)

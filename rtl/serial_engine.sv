@@ -41,6 +41,7 @@ module serial_engine (
   localparam logic [6:0] LS_MIDDLE = 7'd39;
   localparam logic [7:0] SYNC_TAIL = 8'h40;
   localparam logic [16:0] RECEIVE_LIMIT = 17'h1ffff;
+  localparam logic [3:0] IDLE_LINE_ONES = 4'd15;
 
   typedef enum logic [2:0] {
     TX_IDLE,
@@ -361,6 +362,7 @@ module serial_engine (
   logic       rx_prev_k;
   logic       rx_seen_j;
   logic [2:0] rx_ones;
+  logic [3:0] rx_j_ones;
   logic [2:0] rx_bit;
   logic [6:0] rx_shift;
   logic       rx_bad;
@@ -395,8 +397,8 @@ module serial_engine (
   // a packet that never ends is abandoned 2^17 cycles after its start, whatever the lane does
   assign rx_expired = rx_active && (rx_age == RECEIVE_LIMIT);
 
-  // seven bit times of J break the stuffing rule, so the device has left the line idle
-  assign rx_idle_line = (rx_ones == 3'd6) && rx_bit_value && !in_k;
+  // one wrong bit on the line can hold J for 14 bit times inside a packet, so 16 mean the device has left the line idle
+  assign rx_idle_line = (rx_j_ones == IDLE_LINE_ONES) && rx_bit_value && !in_k;
 
   // sampling phase follows every transition
   always_ff @(posedge clk or negedge rst_n) begin
@@ -418,6 +420,7 @@ module serial_engine (
       rx_prev_k <= 1'b0;
       rx_seen_j <= 1'b0;
       rx_ones <= '0;
+      rx_j_ones <= '0;
       rx_bit <= '0;
       rx_bad <= 1'b0;
       rx_sop <= 1'b0;
@@ -463,11 +466,13 @@ module serial_engine (
             end else if (rx_bit_value) begin
               rx_phase <= RX_DATA;
               rx_ones <= 3'd1;
+              rx_j_ones <= '0;
               rx_bit <= 3'd0;
             end
           end
           RX_DATA: begin
             rx_prev_k <= in_k;
+            rx_j_ones <= (rx_bit_value && !in_k) ? rx_j_ones + 4'd1 : '0;
             if (in_se0) begin
               rx_phase <= RX_EOP;
               rx_ones <= 3'd0;
