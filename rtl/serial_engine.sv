@@ -466,7 +466,7 @@ module serial_engine (
             end else if (rx_bit_value) begin
               rx_phase <= RX_DATA;
               rx_ones <= 3'd1;
-              rx_j_ones <= '0;
+              rx_j_ones <= {3'd0, !in_k};
               rx_bit <= 3'd0;
             end
           end
