@@ -81,7 +81,7 @@ def bit_time(low_speed):
 
 
 class Response:
-    """One device answer to one classic attempt: kind[:length][:k][@turnaround bits]."""
+    """One device answer to one classic attempt: kind[:length][:k|:j][@turnaround bits]."""
 
     KINDS = ("ack", "nak", "stall", "none", "data", "crc", "badpid", "stuff", "stuffone", "babble")
 
@@ -97,9 +97,10 @@ class Response:
         parts = text.split(":")
         self.kind = parts[0]
         self.length = int(parts[1]) if len(parts) > 1 else 0
-        self.at_k = len(parts) > 2 and parts[2] == "k"
-        if len(parts) > 2 and (parts[0] != "stuffone" or not self.at_k or len(parts) > 3):
-            raise ScenarioError(f"line {line}: device answer '{text}' takes no such option; only stuffone takes ':k'")
+        self.level = parts[2] if len(parts) > 2 else None
+        if len(parts) > 2 and (parts[0] != "stuffone" or self.level not in ("k", "j") or len(parts) > 3):
+            raise ScenarioError(f"line {line}: device answer '{text}' takes no such option; only stuffone takes "
+                                "':k' or ':j'")
         self.pid = usb.PID_DATA0
         if self.kind in ("data0", "data1"):
             self.pid = usb.PID_DATA1 if self.kind == "data1" else usb.PID_DATA0
@@ -944,12 +945,13 @@ class Model:
                     errmode = P.D2H_STUFF_ONE
 
                     # errpos counts the stuffed zeros that the device sends before the one it sends as a one
-                    if response.at_k:
+                    if response.level is not None:
                         levels = usb.stuff_levels(packet)
-                        if True not in levels:
+                        at_k = response.level == "k"
+                        if at_k not in levels:
                             raise ScenarioError(f"line {split.line}: the data packet of attempt {attempt + 1} has "
-                                                "no stuffed bit behind six ones at K")
-                        errpos = levels.index(True)
+                                                f"no stuffed bit behind six ones at {response.level.upper()}")
+                        errpos = levels.index(at_k)
                 item = d2h(packet, low, response.delay, errmode, errpos)
                 outcome["data_item"] = item
                 babble = response.length > (1023 if iso else 64)
