@@ -122,10 +122,12 @@ class Item:
         self.end = 0.0
         self.byte_ends = []
         self.abort = False
+        self.timed = False
 
     def encode(self, image):
         offset = image.add_bytes(self.data)
         word0 = self.kind | (self.speed << 4) | self.pre | (P.ITEM_ABORT if self.abort else 0)
+        word0 |= P.ITEM_RETRY_TIMED if self.timed else 0
         word3 = int(round(self.delay * 16)) & 0xFFFF
 
         # a turnaround off the grid of sixteenths is given in finer steps
@@ -203,6 +205,13 @@ class Split:
         self.race = cmd.get("race") == "1"
         if self.race and not (self.periodic and self.dir_in and self.dev[0].kind == "data"):
             cmd.fail("race=1 is given to a periodic IN that the device answers with data")
+        retry = get("retry", "timed" if inherit.get("retry_timed") else None)
+        if retry not in (None, "timed"):
+            cmd.fail("retry= takes only 'timed'")
+        self.retry_timed = retry == "timed"
+        if self.retry_timed and self.periodic:
+            cmd.fail("retry=timed is for bulk and control transfers, which are retried")
+        self.timed_retries = 0
         self.tag = 0
 
     def key(self):
@@ -372,6 +381,7 @@ class Model:
         self.device_speed_set = False
         self.figures = 0
         self.cs_limit = 0
+        self.timed_splits = []
         self.fresh_state()
 
     def fresh_state(self):
@@ -976,6 +986,8 @@ class Model:
         response = split.dev[min(buffer.attempts, len(split.dev) - 1)]
         xact = ClassicXact(port.index, KIND_NP, ("np",) + split.bulk_key(), buffer.tag)
         outcome = self.attempt_items(port, split, xact, time, response, buffer.attempts, split.data)
+        if split.retry_timed and buffer.attempts > 0:
+            self.mark_retry(port, buffer, xact)
         buffer.attempts += 1
         buffer.xacts.append(xact)
         xact.buffer = buffer
@@ -997,6 +1009,21 @@ class Model:
 
         xact.on_end = on_end
         self.start_xact(port, xact, time, KIND_NP)
+
+    def mark_retry(self, port, buffer, xact):
+        """Marks the token of a retry that follows the device's packet, for the testbench to time from its EOP."""
+        split = buffer.split
+        if split.low_speed and not port.low_speed:
+            raise ScenarioError(f"line {split.line}: retry=timed is not taken behind PRE, for which the rest "
+                                "between transactions has no figure")
+        before = port.xacts[-1] if port.xacts else None
+        if before is None or before is not buffer.xacts[-1]:
+            raise ScenarioError(f"line {split.line}: retry=timed, but attempt {buffer.attempts + 1} of "
+                                f"{split.name} does not follow the attempt before it on the bus")
+        if before.items[-1].kind != P.ITEM_D2H:
+            return
+        xact.items[0].timed = True
+        split.timed_retries += 1
 
     def run_periodic(self, port, entry, time):
         split = entry.split
@@ -1254,6 +1281,10 @@ class Model:
             parts[-1].append(cmd)
         for part in parts:
             self.run_part(part)
+        for split in self.timed_splits:
+            if split.timed_retries == 0:
+                raise ScenarioError(f"line {split.line}: retry=timed, but no retry of {split.name} follows a "
+                                    "device's packet")
         self.line = 0
         self.cmd_sync(None)
         self.emit(P.OP_FIGURE, self.figures, [self.cs_limit])
@@ -1626,6 +1657,8 @@ class Model:
         split = Split(name, cmd, base)
         split.tag = self.new_tag()
         self.splits[name] = split
+        if split.retry_timed:
+            self.timed_splits.append(split)
         err = cmd.get("err", "")
         packets = [self.hs_split(split, False, cmd),
                    usb.token(split.token_pid(), split.addr, split.endp, bad_crc=err == "crc5token")]
