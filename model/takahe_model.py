@@ -81,7 +81,7 @@ def bit_time(low_speed):
 
 
 class Response:
-    """One device answer to one classic attempt: kind[:length][:k][@turnaround bits]."""
+    """One device answer to one classic attempt: kind[:length][:k|:j][@turnaround bits]."""
 
     KINDS = ("ack", "nak", "stall", "none", "data", "crc", "badpid", "stuff", "stuffone", "babble")
 
@@ -97,9 +97,10 @@ class Response:
         parts = text.split(":")
         self.kind = parts[0]
         self.length = int(parts[1]) if len(parts) > 1 else 0
-        self.at_k = len(parts) > 2 and parts[2] == "k"
-        if len(parts) > 2 and (parts[0] != "stuffone" or not self.at_k or len(parts) > 3):
-            raise ScenarioError(f"line {line}: device answer '{text}' takes no such option; only stuffone takes ':k'")
+        self.level = parts[2] if len(parts) > 2 else None
+        if len(parts) > 2 and (parts[0] != "stuffone" or self.level not in ("k", "j") or len(parts) > 3):
+            raise ScenarioError(f"line {line}: device answer '{text}' takes no such option; only stuffone takes "
+                                "':k' or ':j'")
         self.pid = usb.PID_DATA0
         if self.kind in ("data0", "data1"):
             self.pid = usb.PID_DATA1 if self.kind == "data1" else usb.PID_DATA0
@@ -121,10 +122,12 @@ class Item:
         self.end = 0.0
         self.byte_ends = []
         self.abort = False
+        self.timed = False
 
     def encode(self, image):
         offset = image.add_bytes(self.data)
         word0 = self.kind | (self.speed << 4) | self.pre | (P.ITEM_ABORT if self.abort else 0)
+        word0 |= P.ITEM_RETRY_TIMED if self.timed else 0
         word3 = int(round(self.delay * 16)) & 0xFFFF
 
         # a turnaround off the grid of sixteenths is given in finer steps
@@ -202,6 +205,13 @@ class Split:
         self.race = cmd.get("race") == "1"
         if self.race and not (self.periodic and self.dir_in and self.dev[0].kind == "data"):
             cmd.fail("race=1 is given to a periodic IN that the device answers with data")
+        retry = get("retry", "timed" if inherit.get("retry_timed") else None)
+        if retry not in (None, "timed"):
+            cmd.fail("retry= takes only 'timed'")
+        self.retry_timed = retry == "timed"
+        if self.retry_timed and self.periodic:
+            cmd.fail("retry=timed is for bulk and control transfers, which are retried")
+        self.timed_retries = 0
         self.tag = 0
 
     def key(self):
@@ -371,6 +381,7 @@ class Model:
         self.device_speed_set = False
         self.figures = 0
         self.cs_limit = 0
+        self.timed_splits = []
         self.fresh_state()
 
     def fresh_state(self):
@@ -944,12 +955,13 @@ class Model:
                     errmode = P.D2H_STUFF_ONE
 
                     # errpos counts the stuffed zeros that the device sends before the one it sends as a one
-                    if response.at_k:
+                    if response.level is not None:
                         levels = usb.stuff_levels(packet)
-                        if True not in levels:
+                        at_k = response.level == "k"
+                        if at_k not in levels:
                             raise ScenarioError(f"line {split.line}: the data packet of attempt {attempt + 1} has "
-                                                "no stuffed bit behind six ones at K")
-                        errpos = levels.index(True)
+                                                f"no stuffed bit behind six ones at {response.level.upper()}")
+                        errpos = levels.index(at_k)
                 item = d2h(packet, low, response.delay, errmode, errpos)
                 outcome["data_item"] = item
                 babble = response.length > (1023 if iso else 64)
@@ -974,6 +986,8 @@ class Model:
         response = split.dev[min(buffer.attempts, len(split.dev) - 1)]
         xact = ClassicXact(port.index, KIND_NP, ("np",) + split.bulk_key(), buffer.tag)
         outcome = self.attempt_items(port, split, xact, time, response, buffer.attempts, split.data)
+        if split.retry_timed and buffer.attempts > 0:
+            self.mark_retry(port, buffer, xact)
         buffer.attempts += 1
         buffer.xacts.append(xact)
         xact.buffer = buffer
@@ -995,6 +1009,21 @@ class Model:
 
         xact.on_end = on_end
         self.start_xact(port, xact, time, KIND_NP)
+
+    def mark_retry(self, port, buffer, xact):
+        """Marks the token of a retry that follows the device's packet, for the testbench to time from its EOP."""
+        split = buffer.split
+        if split.low_speed and not port.low_speed:
+            raise ScenarioError(f"line {split.line}: retry=timed is not taken behind PRE, for which the rest "
+                                "between transactions has no figure")
+        before = port.xacts[-1] if port.xacts else None
+        if before is None or before is not buffer.xacts[-1]:
+            raise ScenarioError(f"line {split.line}: retry=timed, but attempt {buffer.attempts + 1} of "
+                                f"{split.name} does not follow the attempt before it on the bus")
+        if before.items[-1].kind != P.ITEM_D2H:
+            return
+        xact.items[0].timed = True
+        split.timed_retries += 1
 
     def run_periodic(self, port, entry, time):
         split = entry.split
@@ -1252,6 +1281,10 @@ class Model:
             parts[-1].append(cmd)
         for part in parts:
             self.run_part(part)
+        for split in self.timed_splits:
+            if split.timed_retries == 0:
+                raise ScenarioError(f"line {split.line}: retry=timed, but no retry of {split.name} follows a "
+                                    "device's packet")
         self.line = 0
         self.cmd_sync(None)
         self.emit(P.OP_FIGURE, self.figures, [self.cs_limit])
@@ -1624,6 +1657,8 @@ class Model:
         split = Split(name, cmd, base)
         split.tag = self.new_tag()
         self.splits[name] = split
+        if split.retry_timed:
+            self.timed_splits.append(split)
         err = cmd.get("err", "")
         packets = [self.hs_split(split, False, cmd),
                    usb.token(split.token_pid(), split.addr, split.endp, bad_crc=err == "crc5token")]
