@@ -43,6 +43,13 @@ ALIGN_MARGIN = 200.0
 RELEASE_MARGIN = 500.0
 RESTART_TIME = 600.0
 
+# the testbench looks for a lane's packet every 50 ns, so a start-split placed against it begins this long after
+# the packet's start at the earliest
+LANE_ALIGN_SEEN = 100.0
+
+# the tick that a SOF makes reaches the lanes up to this long before the model's estimate of it
+TICK_EARLY = 6 * usb.T_CORE
+
 # the tick reaches the lanes 8.5 clk_core cycles on average after the clk_utmi edge at which the receive
 # FIFO takes a SOF's end word (the pointer synchronizer, packet_rx, the timer and the stages to the lanes),
 # so it lies at the clk_core edge nearest to that point. The testbench times every tick into a+3 from it,
@@ -1643,6 +1650,7 @@ class Model:
         cut = self.read_cut(cmd, "cut")
         access = self.take_access(cmd)
         self.advance(self.t)
+        placed = self.place_start_split(split, cmd, packets) if cmd.has("align") else None
         race = (split.port,) + self.race_window(self.ports[split.port], self.t)
         begin = self.t
         end = 0.0
@@ -1653,6 +1661,11 @@ class Model:
             last = index == len(packets) - 1
             if cut and last:
                 flags |= P.PKT_NOWAIT
+
+            # the last packet is placed again, so that the packets in front of it do not move its end
+            if placed and last:
+                word0, offset, point, lead = placed
+                self.emit(P.OP_ALIGN, 0, [word0, offset, int(round(lead * 1000))], max(0.0, point - lead - self.t))
             start = self.t
             end = self.packet_op(packet, split.tag, flags, race=race if index == 0 else None,
                                  rxerror_at=min(3, len(packet) - 1), access=access if index == 0 else 0)
@@ -1680,6 +1693,87 @@ class Model:
             self.answer_op(answer, split.tag)
         self.note_step(begin)
         self.advance(self.t)
+
+    def place_start_split(self, split, cmd, packets):
+        """Times a start-split so that the clk_utmi edge that samples rx_active low at the end of its last packet
+        falls bits= of the lane's bit times after the end of byte byte= (a number with the PID as byte 0, or last)
+        of a full-speed packet that a lane sends: the token or data packet (packet=) of the transaction that
+        align= names, or with align=sof the SOF of the start-split's own port at the last frame start."""
+        if cmd.get("err") or cmd.has("cut") or cmd.has("access") or self.hold_window is not None:
+            cmd.fail("a placed start-split is tested without faults or resets")
+        target = cmd.get("align")
+        if target == "sof":
+            port = self.ports[split.port]
+            xact = self.frame_sof(port, cmd)
+            position = 0
+        else:
+            other = self.splits.get(target)
+            if other is None:
+                cmd.fail(f"no transaction named {target}")
+            port = self.ports[other.port]
+            xact = self.wait_for_data(other, cmd)
+            lane = [i for i, item in enumerate(xact.items) if item.kind == P.ITEM_H2D]
+            which = cmd.get("packet", "data")
+            if which == "token":
+                position = lane[0]
+            elif which == "data" and not other.dir_in:
+                position = lane[1]
+            else:
+                cmd.fail("packet= is token, or data for an OUT or SETUP")
+        item = xact.items[position]
+        if item.speed != P.SPEED_FULL or item.pre or port.low_speed:
+            cmd.fail("a start-split is placed against a full-speed packet without PRE")
+        ends = usb.byte_end_bits(item.data)
+        index = len(ends) - 1 if cmd.get("byte") == "last" else cmd.int("byte")
+        if not 0 <= index < len(ends):
+            cmd.fail(f"byte= lies from 0 to {len(ends) - 1}, the last byte of the packet")
+        bits = cmd.float("bits")
+        if bits < 0.0:
+            cmd.fail("bits= is not negative")
+
+        # the PHY sends a packet from the clk_utmi edge after the placed start, so its edges fall within half a
+        # cycle of the planned ones
+        holes = self.phy["rxholes"]
+
+        def cycles(packet):
+            return self.phy["lead"] + len(packet) + ((len(packet) - 1) // holes if holes else 0)
+
+        lead = (0.5 + cycles(packets[-1]) + self.phy["rxgap"]) * usb.T_UTMI - 0.4
+        before = sum((2.5 + cycles(packet) + self.phy["rxgap"] + self.phy["gap"]) * usb.T_UTMI
+                     for packet in packets[:-1])
+        offset = ends[index] + bits
+        point = item.start + offset * usb.FS_BIT
+        start = point - lead - before
+        if offset * usb.FS_BIT - lead - before < LANE_ALIGN_SEEN:
+            cmd.fail("the start-split would begin before the lane's packet is seen on the bus")
+
+        # a SOF begins after the tick of the host's SOF just sent, which the host's own time gives within a few cycles
+        earliest = item.start - self.margin(xact) - HOST_STEP_MARGIN
+        if target == "sof":
+            earliest = max(earliest, self.frame_start - TICK_EARLY)
+        if earliest + start - item.start < self.t:
+            cmd.fail("the start-split cannot be placed so early")
+        word0 = port.index | P.ALIGN_TO_LANE | (position << 8) | (xact.index << 16)
+        fine = int(round(offset * FINE_STEPS))
+        self.emit(P.OP_ALIGN, 0, [word0, fine, int(round((lead + before) * 1000))], start - self.t)
+
+        # the host now runs on the time of the lane's packet
+        self.anchor_to(port, xact)
+        return word0, fine, point, lead
+
+    def frame_sof(self, port, cmd):
+        """Advances until the lane of the port has started its SOF for the last frame start; returns it."""
+        if not self.frame_tick or self.frame_start is None:
+            cmd.fail("align=sof follows a SOF that starts a frame")
+        for _ in range(10000):
+            found = [x for x in port.xacts[port.past:] if x.kind == KIND_SOF and x.start >= self.frame_start]
+            if found:
+                return found[0]
+            pending = [e[0] for e in self.events if e[0] < self.frame_start + 20000.0]
+            if not pending:
+                break
+            self.advance(min(pending))
+        cmd.fail(f"port {port.index + 1} sends no SOF at the frame start")
 
     def addressed(self, split, cmd):
         if not 1 <= split.raw_port <= 4:
@@ -1747,6 +1841,15 @@ class Model:
             opened = [e for e in port.live_entries() if e.key == split.key() and e.open]
             entry = opened[0] if opened else None
             last_writer = port.ring[-1][0] if port.ring else None
+
+            # a chunk that meets the lane's take of its entry gives the same packet on either side of it, unless
+            # the lane can have sent all the data before the chunk arrives
+            if entry is not None and entry.state == "QUEUED" and entry.arrival < self.seq and \
+                    entry is self.head_entry(port):
+                earliest = (port.lane_free if port.lane_busy else time) - port.lane_abs - BASE_MARGIN
+                dry = usb.packet_bits(usb.token(usb.PID_OUT, 0, 0)) + DUT_PACKET_GAP_BITS + 16 + 8 * len(entry.data)
+                if earliest + dry * usb.FS_BIT < time:
+                    self.fail(f"{split.name} may come after the lane has taken its entry and sent all its data")
             if entry is None or last_writer is not entry:
                 if entry is not None:
                     if entry.state != "QUEUED":
