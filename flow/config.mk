@@ -125,9 +125,10 @@ export PRE_FILLCELL_TCL = $(FLOW_DIR)/fill_pre.tcl
 export PRE_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_ROUNDS = 3
 # the flow's extraction read 37 ps more setup slack and 8 ps more hold slack than sign-off's on run
-# route_r5, so the ECO keeps this much in hand
+# route_r5, so the ECO keeps this much in hand. The hold floor, in both modes, also covers the fill:
+# grounded, it took up to 0.021 ns of hold from an endpoint in the fill bound of signoff_r34
 export ECO_SETUP_MARGIN = 0.05
-export ECO_HOLD_MARGIN = 0.02
+export ECO_HOLD_MARGIN = 0.05
 export USE_FILL = 1
 # the platform's settings, read after this file, name their own rules file, which also fills the top
 # metals up to the outline; in the project's rules Metal2 and Metal3 keep only the kit's minimum space

@@ -14,7 +14,7 @@ proc read_extraction {results name} {
 # the checks of sign-off's slack and electrical groups that the routed block misses, by kind; slack
 # counts as missed under a small margin, since this extraction has read a little more slack than
 # sign-off's on the same layout. Sign-off also times shift, where scan_en is free and the raw resets
-# bypass their synchronizers, so setup and the limits are checked in that mode too
+# bypass their synchronizers, so setup, hold and the limits are checked in that mode too
 proc misses {stage} {
     set found {}
     foreach corner {slow fast} {
@@ -37,6 +37,10 @@ proc misses {stage} {
     set slack [sta::worst_slack -corner slow -max]
     if {$slack < $::env(SHIFT_SETUP_FLOOR)} {
         dict lappend found shift_setup "shift setup slow [format %.3f $slack] ns ([worst_shift_path])"
+    }
+    set slack [sta::worst_slack -corner fast -min]
+    if {$slack < $::env(ECO_HOLD_MARGIN)} {
+        dict lappend found shift_hold "shift hold fast [format %.3f $slack] ns"
     }
     foreach {limit count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
         fanout [sta::max_fanout_violation_count]] {
@@ -141,6 +145,13 @@ for {set round 1} {$round <= $rounds && [dict size $left]} {incr round} {
         unset_dont_use $::env(HOLD_CELLS)
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
         set_dont_use $::env(HOLD_CELLS)
+    }
+    if {[dict exists $left shift_hold]} {
+        enter_shift 6_eco
+        unset_dont_use $::env(HOLD_CELLS)
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+        set_dont_use $::env(HOLD_CELLS)
+        leave_shift 6_eco
     }
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
