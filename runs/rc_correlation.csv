@@ -34,3 +34,4 @@ flow_r39,8187,-1.7,96.4,-3.8,met
 flow_r41,8202,-1.3,96.9,-3.2,met
 flow_r43,8367,-1.5,95.8,-3.3,met
 flow_r45,8367,-1.5,95.8,-3.3,met
+flow_r47,7986,-1.2,96.3,-2.8,met

@@ -509,3 +509,135 @@ Found by the probe and left as they are:
 Not run by the probe: ``classic_xact`` with the serial engine alone, scan mode, the
 gate-level netlist, and a receive that never ends meeting the lane in its gap, data or
 handshake states.
+
+Release 1.6
+-----------
+
+Release 1.6 mends two faults of release 1.5's RTL (commit 65e74b2) in the lanes, both
+of which lost or damaged data on the classic bus, and changes nothing else. The mend
+took two commits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - commit
+     - change
+     - fault
+   * - 7c66248
+     - ``serial_engine`` ends a receive on an idle line only once the line has stayed
+       at J for 16 bit times, counted by a 4-bit count of ones at J per port. A
+       bit-stuffing violation at J marks the packet bad, as one at K does, and the
+       receive goes on to its EOP.
+     - The receive ended at the seventh one at J, which is also a bit-stuffing
+       violation at J. A device packet damaged by one wrong bit that went on to its
+       EOP was cut there, and the lane's rest counted from the cut: its retry token
+       began inside the device's packet (425 cycles into it at full speed), or 30 to
+       41 cycles after the device's EOP where the line changed soon after the
+       seventh J.
+   * - 7c66248
+     - ``periodic_table`` shows every isochronous OUT on its head outputs while it
+       runs, and ``classic_xact`` streams and follows every isochronous OUT, both
+       choices taken from the entry's key.
+     - The lane chose to stream from the open mark of the head view taken before the
+       take, and the table chose at the take, two cycles later, from the open mark
+       then. An end chunk appended in between cleared the mark, so the lane followed
+       the queue head: its packet underran after the bytes that it had, or, with the
+       entry in slot 0 and nothing queued, went out with no data bytes and a good
+       CRC16.
+   * - 931eb37
+     - The one at J that ends the receiver's sync counts toward the 16.
+     - A K shorter than two bit times on an idle line ended its receive after 17 bit
+       times of J.
+
+One wrong bit on the line can hold J for at most 14 bit times inside a packet: two
+runs of six ones at J joined by a stuffed zero read at J. A stuffed zero sent as a one
+holds it for 13. The bound of 16 leaves two bit times over that. The length and open
+mark are the only fields of the head view that a write can change between the lane's
+choice and the take. The keys change only at creation, and a dropped continuation
+that fails the entry in that window leaves its open mark set, so the lane streams the
+entry and underruns, as it does for any failed entry that is already running.
+
+Synthesis counts 38,352 logic cells (33 more than release 1.5), 8,459 flops and 254
+clock gates: the four counts of ones at J add 16 flops on the free clock.
+
+Two new bench parts test the faults. The last part of ``errors`` gives eight bulk and
+control INs over the four ports whose first answer sends a stuffed zero behind six ones
+at J as a one (``stuffone:N:j``), holding J for 7 to 13 ones, with the EOP at each eighth
+of a clk_core cycle, and three of them with the line leaving J 1 to 3 bit times after
+the seventh one. The last part of ``low_speed`` does the same with 8-byte control INs
+on two low-speed ports, 13 and 8 ones at J, one device 1,500 ppm slow. Each retry is
+marked ``retry=timed``, so the device model fails the run unless its SYNC begins 44 to 45
+clk_core cycles (216 to 220 at low speed) after the SE0-to-J transition of the device's
+EOP, and its complete-split must return the data. The last part of ``periodic_out``
+places the end chunk of a long isochronous OUT against a packet that the lane sends
+(``ss ... align=``), one clk_utmi cycle later in each of 14 rounds: on ports 1 to 3 a
+6-byte end against the data packet of a short isochronous OUT that runs first, and on
+port 4 a 144-byte end of an entry alone in slot 0 against the lane's SOF. The lane's
+packet must carry all 194 or 332 bytes with a good CRC16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - RTL, with the testbench and model of commit cc38931
+     - result
+   * - 65e74b2 (release 1.5)
+     - ``errors``, ``low_speed`` and ``periodic_out`` fail, the other nine runs pass.
+       ``errors``: ``port 1: lane drives over the device`` (13 ones at J), the same on
+       ports 2 to 4, and retries 30.2 to 40.5 cycles after the device's EOP where the
+       line leaves J early. ``low_speed``: ``lane drives over the device`` on port 1,
+       and a retry at 215.18 cycles on port 3. ``periodic_out``: in round 6 ``port 4:
+       expected lane full [335] c3 10 c1 ba ..., got full [3] c3 00 00`` and on ports 1
+       to 3 ``bit stuffing violated in the lane's packet: full [195] ...``, the same on
+       port 3 in round 7, 21 mismatches in all.
+   * - 931eb37
+     - all twelve runs pass.
+
+On the mended RTL the timed retries began 44.09 to 44.97 cycles after the device's EOP
+at full speed and 219.18 to 219.63 at low speed. In the rounds that fail on release 1.5
+the end chunk was appended 1 to 3 clk_core cycles before the table's take, and the
+fault showed at only one or two steps per port.
+
+A scratch bench of ``serial_engine`` alone in the simulator (not committed) ran K pulses
+of 1 to 400 clk_core cycles on an idle line at four phases, and packets whose line
+stays at J for 6 to 18 ones after a transition and then goes on to its EOP, on the
+RTL of 931eb37 and of 65e74b2, in clk_core cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - case
+     - 931eb37
+     - 65e74b2
+   * - K pulse, the line's return to J to the end of the receive, worst, full speed
+     - 170
+     - 80
+   * - the same at low speed
+     - 1,325
+     - 605
+   * - 7 to 15 ones at J, then the EOP
+     - one receive, ended at the EOP as an error
+     - two ends, the first at the seventh one
+   * - 16 to 18 ones at J, then the EOP
+     - two ends, the first at the 16th one
+     - two ends, the first at the seventh one
+
+Found with the mends and left as they are:
+
+- A device packet that holds J for 16 ones or more and then goes on, which takes two
+  wrong bits or more, is cut at the 16th one, and the lane's rest counts from there, so
+  its next packet can meet the rest of the device's packet.
+- A full-speed K on a full-speed port after a transaction through a PRE keeps the
+  low-speed bit timing, so it now holds the lane for up to about 1,325 cycles (the
+  low-speed figure above; the PRE case itself was not run).
+- The low-speed retry check allows 216 to 220 cycles, the Interface chapter's figure,
+  while the mended RTL gave 219.0 to 219.9 in a scratch sweep of the EOP's phase, so a
+  fault that moves that retry up to 3 cycles earlier passes it. Retries behind a PRE
+  have no figure and are not timed, and the retries of the other runs are not marked.
+- One stuffed zero sent as a one holds J for 13 ones at most, so no case reaches 14 or
+  15.
+- The end-chunk part meets the take within about 3 cycles at one or two steps per port,
+  and it relies on the entry of port 4 taking slot 0, the lowest free slot, which the
+  bench does not see.

@@ -113,3 +113,7 @@ signoff_r32,release sign-off of flow_r44 (same DEF as flow_r43): SIGNOFF PASS; 1
 drc_extra_r43,extra DRC rules on flow_r43 (filled GDS),,,,,0,
 flow_r45,release 1.5 RTL to GDS from an empty build folder at commit 67bf4d0; same DEF as flow_r43,0.717,0.000,0.043,0,0,
 signoff_r33,sign-off of flow_r45 with the bench of 67bf4d0 (new part of errors): SIGNOFF PASS; 17 of 17 steps passed,0.684,,0.048,0,0,
+flow_r46,release 1.6 RTL (931eb37) to GDS from an empty build folder,0.895,0.000,0.083,0,0,
+signoff_r34,record sign-off of flow_r46 (bench of 931eb37): SIGNOFF PASS; 16 of 17 steps passed, fill bound failed on shift hold (-0.0045 ns); record not committed,0.953,,0.016,0,0,
+flow_r47,release 1.6 RTL to GDS at commit b4135c8 (ECO repairs shift hold); same stages as flow_r46 up to the ECO,0.895,0.000,0.092,0,0,
+signoff_r35,record sign-off of flow_r47 (bench of b4135c8): SIGNOFF PASS; 17 of 17 steps passed,0.953,,0.085,0,0,

@@ -111,3 +111,7 @@ flow_r45,synthesis,-0.242,0.050,0.717,0.717,-0.959,-0.959,yes,no
 flow_r45,placement,0.930,0.100,0.717,0.717,0.213,0.213,no,no
 flow_r45,clock_tree,1.058,0.350,0.717,0.717,0.341,0.341,yes,no
 flow_r45,global_route,0.494,0.050,0.717,0.717,-0.223,-0.223,yes,no
+flow_r47,synthesis,-0.135,0.050,0.895,0.895,-1.030,-1.030,yes,no
+flow_r47,placement,0.946,0.100,0.895,0.895,0.051,0.051,yes,no
+flow_r47,clock_tree,1.123,0.350,0.895,0.895,0.228,0.228,yes,no
+flow_r47,global_route,0.815,0.050,0.895,0.895,-0.080,-0.080,yes,no
