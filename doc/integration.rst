@@ -101,13 +101,13 @@ What the models leave out
   ``shift``, since case analysis holds them. The resets carry recovery checks
   against both clocks, but not the block's own one-period bound on them. In
   ``shift``, ``scan_en`` is bounded into the ``clk_core`` flops in the same way, and
-  the slow model gives it 0.58 ns more setup slack than the flat block on ``flow_r43``
-  (``signoff_r31``), because it credits the capture clock's latency (run record
+  the slow model gives it 0.48 ns more setup slack than the flat block on ``flow_r47``
+  (``signoff_r35``), because it credits the capture clock's latency (run record
   ``handoff``).
 - No internal path of the block is in the models.
 - Power comes from one workload, the bench run ``workload`` with all four classic
   buses busy, on the final netlist at the typical corner and without glitches
-  (23.5 mW in run ``signoff_r31``). The eight SRAMs drew 0.0045 mW together in that
+  (23.8 mW in run ``signoff_r35``). The eight SRAMs drew 0.0045 mW together in that
   run, while one write on every clk_core cycle would cost each of them 2.8 mW
   (23.5 pJ a write in the typical Liberty).
 
@@ -263,7 +263,7 @@ no net. No fill stands in the notch or within 5 um of the L's outline, notch edg
 included, and only Metal5 fill covers the SRAMs. The GDS also carries the L as one
 polygon on layer 189/0, over which the kit's density deck measures.
 
-.. list-table:: Fill of layout ``flow_r43`` (fill check, and the density run of ``signoff_r31``)
+.. list-table:: Fill of layout ``flow_r47`` (fill check, and the density run of ``signoff_r35``)
    :header-rows: 1
 
    * - layer
@@ -274,38 +274,38 @@ polygon on layer 189/0, over which the kit's density deck measures.
    * - Activ
      - 2,188
      - 1.40
-     - 35.68%
-     - 32.54%
+     - 35.75%
+     - 32.56%
    * - GatPoly
      - none
      - 0
-     - 23.27%
+     - 23.22%
      - no windowed rule
    * - Metal1
-     - 50,316
-     - 14.88
-     - 42.28%
+     - 49,522
+     - 14.68
+     - 42.20%
      - 31.94%
    * - Metal2
-     - 84,439
-     - 26.57
-     - 41.32%
-     - 33.12%
+     - 83,208
+     - 26.08
+     - 40.94%
+     - 34.13%
    * - Metal3
-     - 59,446
-     - 20.35
-     - 40.03%
-     - 29.80%
+     - 61,750
+     - 20.89
+     - 40.17%
+     - 31.67%
    * - Metal4
-     - 57,844
-     - 26.14
-     - 42.74%
-     - 32.15%
+     - 57,511
+     - 25.92
+     - 42.50%
+     - 33.39%
    * - Metal5
-     - 78,209
-     - 40.88
-     - 50.87%
-     - 34.51%
+     - 78,613
+     - 40.70
+     - 50.58%
+     - 37.02%
    * - TopMetal1
      - 11,068
      - 33.64
@@ -319,13 +319,13 @@ polygon on layer 189/0, over which the kit's density deck measures.
 
 The kit's global ranges over the L are 35 to 55% for Activ, at least 15% for
 GatPoly, 35 to 60% for Metal1 to Metal5 and 25 to 70% for TopMetal1 and TopMetal2.
-Activ stands 0.7 points above its minimum, since its fill goes only where no row
+Activ stands 0.75 points above its minimum, since its fill goes only where no row
 stands. A window is one of the kit's 800 um windows at a 400 um step, taken over its part
 inside the L. Every window meets the kit's range there, at least 25% and at most
 65% of Activ and 75% of each metal. The kit's deck counts a window's part outside
 the 189/0 boundary as empty, so it fails the windows that overlap the notch (six on
 Activ and on Metal1 to Metal4, and five on Metal5, in the density run of
-``signoff_r31``), although their parts inside the L meet the range. The chip judges
+``signoff_r35``), although their parts inside the L meet the range. The chip judges
 those windows with the PHY in the notch.
 
 At the seam the chip must keep the following:
@@ -342,10 +342,10 @@ At the seam the chip must keep the following:
 
 Sign-off's extraction does not see fill that is on no net. The fill's effect on
 timing is bounded in the run record ``fill_bound`` by tying all of it to VSS and
-taking the largest loss of any endpoint off sign-off's worst slack. On ``flow_r43``
-(``signoff_r31``) every bound holds, with +0.080 ns of setup left at the slow corner
-and +0.021 ns of hold at the fast corner. Timed as a whole with its fill grounded,
-the same layout keeps +0.564 ns of setup and +0.029 ns of hold.
+taking the largest loss of any endpoint off sign-off's worst slack. On ``flow_r47``
+(``signoff_r35``) every bound holds, with +0.211 ns of setup left at the slow corner
+and +0.064 ns of hold at the fast corner. Timed as a whole with its fill grounded,
+the same layout keeps +0.825 ns of setup and +0.103 ns of hold.
 
 
 Supply
@@ -464,6 +464,10 @@ drop down to the feed points, the TopVia2 cuts included.
    * - ``signoff_r31``, release 1.5
      - ``flow_r43``
      - 0.045% (0.539 mV)
+     - 3% (36 mV) on each rail
+   * - ``signoff_r35``, release 1.6
+     - ``flow_r47``
+     - 0.050% (0.601 mV)
      - 3% (36 mV) on each rail
 
 
@@ -678,18 +682,20 @@ the port's live entries in bits 7:0 of ``hc_tt_state``.
 Clock gating and power
 ----------------------
 
-Release 1.5 holds 5,560 of its 8,443 flops behind 254 clock gates, against 5,492 of
-8,399 behind 250 in release 1.4, 5,480 of 8,352 behind 249 in release 1.2 and 3,226
-behind 78 in release 1.1. The gates are ``sg13g2_slgcp_1`` cells, each with one
-``sg13g2_buf_4`` as the root of its subtree, and their enables are the load conditions
-of their registers. The power of the workload depends on the traffic, because a gate
-opens only in the cycles where its registers take a new value. In the bench run
-``workload``, with all four classic buses busy, the flops behind gates saw their clock
-in 1.6% of the cycles on average.
+Release 1.6 holds 5,560 of its 8,459 flops behind 254 clock gates, against 5,560 of
+8,443 behind 254 in release 1.5, 5,492 of 8,399 behind 250 in release 1.4, 5,480 of
+8,352 behind 249 in release 1.2 and 3,226 behind 78 in release 1.1. The 16 flops that
+release 1.6 adds, a 4-bit count in each serial engine, are on the free clock. The
+gates are ``sg13g2_slgcp_1`` cells, each with one ``sg13g2_buf_4`` as the root of its
+subtree, and their enables are the load conditions of their registers. The power of
+the workload depends on the traffic, because a gate opens only in the cycles where its
+registers take a new value. In the bench run ``workload``, with all four classic buses
+busy, the flops behind gates saw their clock in 1.7% of the cycles on average
+(``signoff_r35``).
 
 .. list-table:: Power of the workload by kind, typical corner
    :header-rows: 1
-   :widths: 25 15 15 15 15 15
+   :widths: 22 13 13 13 13 13 13
 
    * - kind
      - release 1.1 (``signoff_r20``)
@@ -697,23 +703,27 @@ in 1.6% of the cycles on average.
      - release 1.3 (``signoff_r24``)
      - release 1.4 (``signoff_r27``)
      - release 1.5 (``signoff_r31``)
+     - release 1.6 (``signoff_r35``)
    * - clock pins of the flops
      - 24.03 mW
      - 13.72 mW
      - 13.74 mW
      - 13.90 mW
      - 13.89 mW
+     - 13.98 mW
    * - clock tree buffers
      - 10.70 mW
      - 8.32 mW
      - 7.92 mW
      - 8.37 mW
      - 8.23 mW
+     - 8.45 mW
    * - clock gates
      - 0.14 mW
      - 0.47 mW
      - 0.47 mW
      - 0.47 mW
+     - 0.48 mW
      - 0.48 mW
    * - flop data, logic, SRAMs and leakage
      - 0.91 mW
@@ -721,22 +731,25 @@ in 1.6% of the cycles on average.
      - 0.86 mW
      - 0.93 mW
      - 0.90 mW
+     - 0.92 mW
    * - total
      - 35.78 mW
      - 23.37 mW
      - 22.99 mW
      - 23.67 mW
      - 23.50 mW
+     - 23.84 mW
 
 The split comes from ``make power-report`` on each run's power table and activity. In
 ``shift`` every gate is open, because ``scan_en`` drives each gate's test enable, so
-the chains shift with every flop clocked. At 25 MHz the clock pins of all 8,443 flops
-take about 8.3 mW at the typical corner (39.3 fJ a cycle each, ``signoff_r31``), which
+the chains shift with every flop clocked. At 25 MHz the clock pins of all 8,459 flops
+take about 8.3 mW at the typical corner (39.35 fJ a cycle each, ``signoff_r35``), which
 the chip's test power budget must allow for together with the tree. The gated subtrees
 lengthen the ``clk_core`` tree, and the clock arrival at the slow corner rose from
 1.541 ns in release 1.1 to 1.792 ns in release 1.2. It was 1.841 ns in release 1.3
-(``signoff_r24``) and 1.622 ns in release 1.4 (``signoff_r27``), and is 1.896 ns in
-release 1.5 (``signoff_r31``). The timing models carry the arrival in their port arcs.
+(``signoff_r24``), 1.622 ns in release 1.4 (``signoff_r27``) and 1.896 ns in release
+1.5 (``signoff_r31``), and is 1.747 ns in release 1.6 (``signoff_r35``). The timing
+models carry the arrival in their port arcs.
 
 
 Scan
@@ -775,7 +788,7 @@ layout's record.
 Spare cells
 -----------
 
-The block holds 81 spare groups for changes in metal only. A change of function
+The block holds 82 spare groups for changes in metal only. A change of function
 after tape-out is made on these cells by an ECO stage, written and run then, that
 reconnects them and routes the changed nets. Every spare instance is named with the
 prefix ``spare_``. Its inputs are tied low by a tie cell of its group, so the spare
@@ -785,7 +798,7 @@ in no scan chain and on no clock tree.
 A base group holds eight cells, and a dense group, placed where 700 or more logic
 cells are nearer to it than to any other group, holds twelve.
 
-.. list-table:: Spare cells of layout ``flow_r43``
+.. list-table:: Spare cells of layout ``flow_r47``
    :header-rows: 1
 
    * - cell
@@ -795,46 +808,46 @@ cells are nearer to it than to any other group, holds twelve.
    * - ``sg13g2_inv_1``
      - 2
      - 2
-     - 162
+     - 164
    * - ``sg13g2_buf_2``
      - 1
      - 1
-     - 81
+     - 82
    * - ``sg13g2_buf_4``
      -
      - 1
-     - 28
+     - 26
    * - ``sg13g2_nand2_1``
      - 1
      - 2
-     - 109
+     - 108
    * - ``sg13g2_nor2_1``
      - 1
      - 2
-     - 109
+     - 108
    * - ``sg13g2_a21o_1`` (AND-OR)
      - 1
      - 1
-     - 81
+     - 82
    * - ``sg13g2_a22oi_1`` (AND-OR-invert)
      -
      - 1
-     - 28
+     - 26
    * - ``sg13g2_mux2_1``
      - 1
      - 1
-     - 81
+     - 82
    * - ``sg13g2_dfrbp_1`` (flop with reset)
      - 1
      - 1
-     - 81
+     - 82
    * - ``sg13g2_tielo``
      - 2
      - 4
-     - 218
+     - 216
 
-The 53 base and 28 dense groups hold 760 gates and flops, 1.98% of the 38,319 logic
-cells, and 978 instances in all with the ties. Seventy-two groups stand on a lattice
+The 56 base and 26 dense groups hold 760 gates and flops, 1.98% of the 38,352 logic
+cells, and 976 instances in all with the ties. Seventy-three groups stand on a lattice
 over the core rows of both arms, 308 um by 231 um, moved off the SRAMs and their
 halos, and only where a logic cell, the border of a fenced region or the path of a
 port's net needs them. That path runs from the pin to the centre of the net's loads,
@@ -846,16 +859,16 @@ of a few gates and a flop reaches a group from any logic cell within the Manhatt
 distance below, measured between cell centres and the group's centre on the routed
 block.
 
-.. list-table:: Reach of the spare groups, layout ``flow_r43`` (``make spare-reach`` in ``signoff_r31``)
+.. list-table:: Reach of the spare groups, layout ``flow_r47`` (``make spare-reach`` in ``signoff_r35``)
    :header-rows: 1
 
    * - median
      - 95th percentile
      - largest
      - limit
-   * - 89.4 um
-     - 129.2 um
-     - 138.9 um
+   * - 88.9 um
+     - 128.8 um
+     - 141.1 um
      - 150 um
 
 The distance ignores obstacles, so a fix that routes round an SRAM is longer.
@@ -925,13 +938,13 @@ the Specification, so neither names a run.
      - kind
      - run
    * - static drop at the rule's feed points
-     - 0.045% (0.539 mV)
+     - 0.050% (0.601 mV)
      - measured
-     - ``signoff_r31``
+     - ``signoff_r35``
    * - power of the workload
-     - 23.5 mW
+     - 23.8 mW
      - measured
-     - ``signoff_r31``
+     - ``signoff_r35``
    * - static drop at the rule's worst offset
      - 1.03 mV on VDD, 0.85 mV on VSS
      - measured
@@ -963,7 +976,7 @@ the Specification, so neither names a run.
    * - SRAM power in the workload
      - 0.0045 mW for all eight
      - measured
-     - ``signoff_r31``
+     - ``signoff_r35``
    * - SRAM power at one write a cycle
      - 2.8 mW each
      - estimate, typical Liberty
@@ -971,31 +984,31 @@ the Specification, so neither names a run.
    * - pin centres and core rows
      - pin table, Outline, Keep-outs
      - measured
-     - ``flow_r43``
+     - ``flow_r47``
    * - scan chain lengths
      - chain table
      - measured
-     - ``flow_r43``
+     - ``flow_r47``
    * - fill shapes and windowed coverage inside the L
      - Fill and density
      - measured
-     - ``make fill-check`` on ``flow_r43``
+     - ``make fill-check`` on ``flow_r47``
    * - global densities over the L
      - Fill and density
      - measured
-     - density run of ``signoff_r31``
+     - density run of ``signoff_r35``
    * - spare counts and reach
      - Spare cells
      - measured
-     - ``flow_r43``
+     - ``flow_r47``
    * - power by kind, gates and their open share
      - Clock gating and power
      - measured
-     - ``signoff_r31`` (``make power-report``)
+     - ``signoff_r35`` (``make power-report``)
    * - fill's bound on timing
-     - +0.080 ns of setup and +0.021 ns of hold left
+     - +0.211 ns of setup and +0.064 ns of hold left
      - estimate, fill tied to ground
-     - ``signoff_r31`` (``make fill-bound``)
+     - ``signoff_r35`` (``make fill-bound``)
    * - SRAM clearance to the notch
      - 10.81 um and 10.19 um
      - derived from the floorplan script
