@@ -56,8 +56,8 @@ The bound is pessimistic: grounded fill takes the whole coupling to ground, and 
 largest loss of any endpoint is charged to the worst slack. It was not taken further,
 and fill on no net was not extracted by any other tool.
 
-Releases 1.4 and 1.5
---------------------
+Releases 1.4 to 1.6
+-------------------
 
 On release 1.4's layout ``flow_r38`` the bound failed by 0.036 ns (``signoff_r27``). Its
 worst-losing endpoint, ``g_port[2].u_tt_port.u_xact.segment_count[6]``, was traced again on the
@@ -84,5 +84,26 @@ the largest setup loss is 0.506 ns, at ``g_port[3]``'s periodic table, against a
 of +0.937 ns, and +0.432 ns is left. On ``flow_r43`` (``signoff_r31``), the layout of
 the release, it is 0.604 ns, at ``g_port[3].u_tt_port.req_done``, against +0.684 ns, and +0.080 ns
 is left; the grounded fill adds 9.3% of wire capacitance there, and up to 84% on a
-single net of over 20 fF. The flow still puts no bound on fill-coupled nets, so the
-margin depends on where placement puts the long nets of each layout.
+single net of over 20 fF.
+
+The first layout of release 1.6's RTL, ``flow_r46`` (``signoff_r34``), failed the bound
+on ``shift`` hold at the fast corner, +0.0161 - 0.0206 = -0.0045 ns, because the flow
+repaired hold under the ``func`` constraints only. That failure led to the ECO's
+``shift`` hold repair of commit b4135c8. ``flow_r47`` (``signoff_r35``) is the same
+layout up to the ECO, and holds every bound::
+
+  func   slow  setup  +0.9530 - 0.7422 = +0.2108  holds
+  func   fast  hold   +0.0851 - 0.0206 = +0.0645  holds
+  shift  slow  setup  +1.3064 - 0.7422 = +0.5642  holds
+  shift  fast  hold   +0.0851 - 0.0206 = +0.0645  holds
+
+The largest setup loss is 0.742 ns in both modes, at
+``g_port[3].u_tt_port.u_xact.total_count[3]``, which leaves +0.211 ns of the +0.953 ns
+of ``func`` setup. The largest hold loss, 0.021 ns at
+``g_port[1].u_tt_port.u_periodic.per_head_index[1]``, now meets +0.085 ns of hold in
+both modes. The grounded fill adds 9.6% of wire capacitance. Compared net by net in
+sign-off's extraction of the filled and the grounded copy, the nets over 20 fF gain
+6.3% at the median and up to 91% (``clknet_leaf_826_clk_core``, 20 to 39 fF).
+
+The flow still puts no bound on fill-coupled nets, so the margin depends on where
+placement puts the long nets of each layout.
