@@ -403,7 +403,7 @@ The runs before the two-pass detailed route are not part of the basis. Among the
 ``flow_r12`` read +0.591 ns routed before the ECO against +0.766 ns at global route
 (the run record *flow_r12: the RTL after the second review, to GDS*).
 
-The margins handed over are those of release 1.3, which releases 1.4 and 1.5 keep.
+The margins handed over are those of release 1.3, which releases 1.4 to 1.6 keep.
 Release 1.2's margins were judged unchanged on ``flow_r32``, the first layout of
 release 1.3's RTL and the first layout outside their basis (``flow_r30``, release
 1.2's layout, repeats the figures of ``flow_r29``). The clock tree missed: it lost
@@ -447,24 +447,28 @@ any refit.
      - -0.158 ns, ``flow_r23``
      - 0.050 ns, -0.429 ns
 
-Releases 1.4 and 1.5 were laid out with the same margins, which were not derived
-again, and none of ``flow_r37``, ``flow_r38`` and ``flow_r43`` is in their basis. On
-``flow_r37``, the first layout of release 1.4's RTL, two stages missed: placement lost
-0.229 ns against its 0.100 ns, and the clock tree 0.400 ns against its 0.350 ns.
-Synthesis and global route held. On ``flow_r38``, the layout of release 1.4, every
+Releases 1.4 to 1.6 were laid out with the same margins, which were not derived
+again, and none of ``flow_r37``, ``flow_r38``, ``flow_r43`` and ``flow_r47`` is in their
+basis. On ``flow_r37``, the first layout of release 1.4's RTL, two stages missed:
+placement lost 0.229 ns against its 0.100 ns, and the clock tree 0.400 ns against its
+0.350 ns. Synthesis and global route held. On ``flow_r38``, the layout of release 1.4, every
 stage held, and the clock tree lost the most, 0.233 ns before the ECO. On
 ``flow_r43``, the layout of release 1.5, placement missed: it lost 0.213 ns against its
 0.100 ns. Placement predicted +0.930 ns, on the SRAM read paths, while the routed block
 read +0.717 ns in the complete-split matcher, from ``token_port[3]`` to
 ``read_bytes[6]``. The clock tree lost 0.341 ns of its 0.350 ns, synthesis and global
-route held, and the ECO had nothing to repair. Taken into the basis by the rule above,
-the losses of ``flow_r37`` would give placement a margin of 0.250 ns and the clock
-tree one of 0.400 ns, those of ``flow_r43`` would give placement 0.250 ns as well, and
-those of ``flow_r38`` would change no margin.
+route held, and the ECO had nothing to repair. On ``flow_r47``, the layout of release
+1.6, every stage held again. Placement lost 0.051 ns of its 0.100 ns and the clock tree
+0.228 ns of its 0.350 ns, and synthesis and global route held. The routed block read
++0.895 ns before the ECO and after it, since the ECO repaired only ``shift`` hold.
+Taken into the basis by the rule above, the losses of ``flow_r37`` would give
+placement a margin of 0.250 ns and the clock tree one of 0.400 ns, those of
+``flow_r43`` would give placement 0.250 ns as well, and those of ``flow_r38`` and
+``flow_r47`` would change no margin.
 
-.. list-table:: Release 1.3's margins judged on the layouts of releases 1.4 and 1.5 (runs/stage_margins.csv)
+.. list-table:: Release 1.3's margins judged on the layouts of releases 1.4 to 1.6 (runs/stage_margins.csv)
    :header-rows: 1
-   :widths: 13 9 12 12 12 15 12 15
+   :widths: 11 8 10 10 10 12 10 10 10 9
 
    * - stage
      - margin
@@ -474,6 +478,8 @@ those of ``flow_r38`` would change no margin.
      - ``flow_r38``, loss before and after the ECO
      - ``flow_r43``, predicted slack
      - ``flow_r43``, loss
+     - ``flow_r47``, predicted slack
+     - ``flow_r47``, loss
    * - synthesis
      - 0.050 ns
      - -0.678 ns
@@ -482,6 +488,8 @@ those of ``flow_r38`` would change no margin.
      - -1.514 ns, -1.515 ns
      - -0.242 ns
      - -0.959 ns
+     - -0.135 ns
+     - -1.030 ns
    * - placement
      - 0.100 ns
      - +0.913 ns
@@ -490,6 +498,8 @@ those of ``flow_r38`` would change no margin.
      - 0.080 ns, 0.079 ns
      - +0.930 ns
      - 0.213 ns, missed
+     - +0.946 ns
+     - 0.051 ns
    * - clock tree
      - 0.350 ns
      - +1.084 ns
@@ -498,6 +508,8 @@ those of ``flow_r38`` would change no margin.
      - 0.233 ns, 0.232 ns
      - +1.058 ns
      - 0.341 ns
+     - +1.123 ns
+     - 0.228 ns
    * - global route
      - 0.050 ns
      - +0.089 ns
@@ -506,6 +518,8 @@ those of ``flow_r38`` would change no margin.
      - -0.363 ns, -0.364 ns
      - +0.494 ns
      - -0.223 ns
+     - +0.815 ns
+     - -0.080 ns
    * - routed, before and after the ECO
      -
      - +0.684 ns, +0.684 ns
@@ -513,6 +527,8 @@ those of ``flow_r38`` would change no margin.
      - +0.836 ns, +0.837 ns
      -
      - +0.717 ns, +0.717 ns
+     -
+     - +0.895 ns, +0.895 ns
      -
 
 
@@ -595,11 +611,11 @@ loss from the clock tree rounded up to a step of 0.05 ns, which gives 0.85 ns
 (``SHIFT_SETUP_FLOOR`` in ``flow/config.mk``). At global route and after the ECO it
 keeps more in hand than the losses that follow. The basis is a single layout, and
 a later run with a larger loss widens the floor. Fill is left out, as it is for the
-stage margins. Grounded fill costs ``flow_r43``, the layout of release 1.5, up to
-0.628 ns of ``shift`` setup at one endpoint (``signoff_r31``, Fill), which is less
-than the floor, and ``shift`` setup keeps +1.845 ns with that loss taken off. It was
-0.648 ns on ``flow_r27``. On ``flow_r38`` it was 0.929 ns, more than the floor, and
-``shift`` setup still kept +0.355 ns.
+stage margins. Grounded fill costs ``flow_r47``, the layout of release 1.6, up to
+0.742 ns of ``shift`` setup at one endpoint (``signoff_r35``, step ``fill_bound``),
+which is less than the floor, and ``shift`` setup keeps +0.564 ns with that loss taken
+off. It was 0.628 ns on ``flow_r43`` and 0.648 ns on ``flow_r27``. On ``flow_r38`` it
+was 0.929 ns, more than the floor, and ``shift`` setup still kept +0.355 ns.
 
 Where the worst ``shift`` setup slack is under the floor, the hook repairs setup
 under the ``shift`` constraints with the floor as its margin, so that only the
@@ -630,11 +646,19 @@ the tree, the repair changed nothing, and the stage stopped on the path from
      - a miss of the ECO, repaired in each round with the others
      - the extraction before and after the rounds
 
-Hold in ``shift`` is reported and not repaired. ``shift_r1`` read +0.056 ns of it
-routed, and ``signoff_r19`` +0.057 ns on ``flow_r27``. Each timing of ``shift`` took 5 to
-7 s on 4 threads, most of it for the mean clock arrival, and the repair with its
-check 9 s. On ``shift_r1`` this added 12 s to the clock-tree stage (47 s), 16 s to
-global route (64 s) and 7 s to the ECO's stage (21 s).
+Hold in ``shift`` is reported after the tree and at global route, and repaired only
+by the ECO. ``shift_r1`` read +0.056 ns of it routed, and ``signoff_r19`` +0.057 ns on
+``flow_r27``. The ECO counts ``shift`` hold at the fast corner under
+``ECO_HOLD_MARGIN`` (0.05 ns, the same floor as ``func``) as a miss and repairs it
+under the ``shift`` constraints. Before that repair, ``flow_r46`` kept +0.016 ns of
+``shift`` hold in sign-off (``signoff_r34``), less than the 0.021 ns that grounded
+fill takes from an endpoint, so its fill bound failed. On ``flow_r47`` the ECO took
+``shift`` hold from +0.017 ns to +0.092 ns with 113 hold buffers, and ``func`` setup
+stayed at +0.895 ns.
+
+Each timing of ``shift`` took 5 to 7 s on 4 threads, most of it for the mean clock
+arrival, and the repair with its check 9 s. On ``shift_r1`` this added 12 s to the
+clock-tree stage (47 s), 16 s to global route (64 s) and 7 s to the ECO's stage (21 s).
 
 ``shift_r1`` took the block from synthesis to the final report with the floor, and
 ``shift_r2`` repeated its stages from global route on with ``SHIFT_SETUP_FLOOR=0``,
@@ -734,36 +758,43 @@ the largest loss of any endpoint, and the step fails when it falls below zero.
 
 .. list-table:: Grounded fill, sign-off's extraction
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - figure
      - ``flow_r27`` (``signoff_r19``)
      - ``flow_r38`` (``signoff_r27``)
      - ``flow_r43`` (``signoff_r31``)
+     - ``flow_r47`` (``signoff_r35``)
    * - wire capacitance added
      - 10.0%
      - 9.2%
      - 9.3%
+     - 9.6%
    * - added by one layer grounded
      - 0.5% (Metal1) to 2.9% (Metal4, Metal5)
      - 0.5% (Metal1) to 2.7% (Metal4, Metal5)
      - 0.5% (Metal1) to 2.7% (Metal4, Metal5)
+     - 0.5% (Metal1) to 2.9% (Metal5)
    * - largest loss at one endpoint, setup and hold
      - 0.65 ns, 0.02 ns
      - 0.93 ns, 0.02 ns
      - 0.63 ns, 0.03 ns
+     - 0.74 ns, 0.02 ns
    * - least setup and hold left with the bound taken off
      - +0.31 ns, +0.038 ns
      - -0.036 ns, +0.019 ns
      - +0.080 ns, +0.021 ns
+     - +0.211 ns, +0.064 ns
 
 A next block on this kit should expect a loss of that order on its longest paths at
-the slow corner. On ``flow_r43``, the layout of release 1.5, every bound holds. The
-largest loss of ``func`` setup is 0.604 ns, at the request flag
-``g_port[3].u_tt_port.req_done``, and +0.080 ns is left. On ``flow_r38`` the bound
-failed by 0.036 ns of ``func`` setup, through two long nets behind small cells (run
-record ``fill_bound``, section *Releases 1.4 and 1.5*). The stage margins leave fill
-out and were not widened for it.
+the slow corner. On ``flow_r47``, the layout of release 1.6, every bound holds. The
+largest loss of ``func`` setup is 0.742 ns, at
+``g_port[3].u_tt_port.u_xact.total_count[3]``, and +0.211 ns is left. On ``flow_r43``
+it was 0.604 ns, at the request flag ``g_port[3].u_tt_port.req_done``, with +0.080 ns
+left. On ``flow_r38`` the bound failed by 0.036 ns of ``func`` setup, through two long
+nets behind small cells, and on ``flow_r46`` by 0.0045 ns of ``shift`` hold, which the
+ECO now repairs (run record ``fill_bound``, section *Releases 1.4 to 1.6*). The stage
+margins leave fill out and were not widened for it.
 
 
 Correlation on the released layout
@@ -771,42 +802,45 @@ Correlation on the released layout
 
 The method and every earlier run are in the run record *Correlation of the estimates
 with the routed block*, and the targets in the specification's Flow set-up section.
-The figures below are those of layout ``flow_r43``, which release 1.5 was built
-from, as its record run ``signoff_r31`` measured them (``runs/rc_correlation.csv``,
+The figures below are those of layout ``flow_r47``, which release 1.6 was built
+from, as its record run ``signoff_r35`` measured them (``runs/rc_correlation.csv``,
 ``runs/stage_margins.csv`` and the step ``rc_classes``). The extraction is that of the
 block without its fill (Fill).
 
-.. list-table:: Correlation of flow_r43
+.. list-table:: Correlation of flow_r47
    :header-rows: 1
    :widths: 46 38 16
 
    * - figure
-     - ``flow_r43``
+     - ``flow_r47``
      - verdict
-   * - mean capacitance error, the 8,367 nets over 100 um
-     - -1.5%
+   * - mean capacitance error, 7,984 of the 7,986 nets over 100 um (two have no
+       estimate and count as outside the band)
+     - -1.2%
      - met
    * - nets within 20% of extraction
-     - 95.8%
+     - 96.3%
      - met
    * - total capacitance of these nets, estimate against extraction
-     - -3.3%
+     - -2.8%
      - no target
    * - routed slack against the global-route prediction less its margin
-     - +0.717 ns before the ECO and after it, against at least +0.444 ns
-       (+0.494 ns less 0.050 ns). The routed block met setup, hold and the
-       electrical limits, so the ECO repaired nothing.
+     - +0.895 ns before the ECO and after it, against at least +0.765 ns
+       (+0.815 ns less 0.050 ns). The ECO repaired ``shift`` hold with 113
+       hold buffers and left the worst setup slack as it was.
      - met
    * - largest stage loss against its margin
-     - placement, 0.213 ns against 0.100 ns (the clock tree 0.341 ns against
-       0.350 ns)
-     - missed
+     - clock tree, 0.228 ns against 0.350 ns (placement 0.051 ns against
+       0.100 ns)
+     - within
 
-Of the nets over 100 um, 348 lie outside the 20% band. The step ``rc_classes`` sorts
-them as below. Most of them are routed 200 um or less, and most lie in the timed route that
-the untimed pass left as it was.
+Of the nets over 100 um, 293 count as outside the 20% band, the two without an
+estimate included, which are neither high nor low. The step ``rc_classes`` sorts
+them as below. Most of them are routed 200 um or less, and most lie in the timed route
+that the untimed pass left as it was. The ECO's hold buffers changed 1,361 of the nets
+over 100 um, and 34 of those lie outside the band.
 
-.. list-table:: Nets over 100 um outside the band by class, flow_r43
+.. list-table:: Nets over 100 um outside the band by class, flow_r47
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -816,60 +850,60 @@ the untimed pass left as it was.
      - estimate high
      - estimate low
    * - routed up to 200 um
-     - 4,388
-     - 231
-     - 100
-     - 131
+     - 4,109
+     - 189
+     - 91
+     - 96
    * - routed 200 to 500 um
-     - 2,670
+     - 2,667
      - 76
-     - 32
-     - 44
+     - 24
+     - 52
    * - routed 500 to 1,000 um
-     - 965
-     - 32
-     - 4
-     - 28
+     - 866
+     - 24
+     - 3
+     - 21
    * - routed 1,000 um and over
      - 344
-     - 9
-     - 0
-     - 9
-   * - timed route only
-     - 3,351
-     - 207
-     - 52
-     - 155
-   * - rerouted untimed
-     - 5,016
-     - 141
-     - 84
-     - 57
-   * - north channel
-     - 685
-     - 14
-     - 6
-     - 8
-   * - ends of the arms
-     - 149
-     - 5
      - 4
      - 1
+     - 3
+   * - timed route only
+     - 3,216
+     - 188
+     - 52
+     - 134
+   * - rerouted untimed
+     - 4,770
+     - 105
+     - 67
+     - 38
+   * - north channel
+     - 668
+     - 24
+     - 14
+     - 10
+   * - ends of the arms
+     - 192
+     - 9
+     - 5
+     - 4
    * - along the notch's edges
      - 57
+     - 5
+     - 3
      - 2
-     - 1
-     - 1
    * - over the SRAMs
-     - 25
-     - 3
+     - 14
+     - 1
      - 0
-     - 3
+     - 1
    * - elsewhere
-     - 7,451
-     - 324
-     - 125
-     - 199
+     - 7,055
+     - 254
+     - 97
+     - 155
 
 The estimates are weakest on nets that cross the SRAM rows. On ``rc_r5`` the worst net
 crosses the north lower row, which the global route passes round its east end while
