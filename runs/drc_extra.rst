@@ -35,6 +35,20 @@ with no marker. The run took 85 minutes, beside the record and release runs, and
 ``extra0`` alone took 71 of them. The density rules run in the density configuration
 of ``make signoff`` (``runs/signoff_r19.rst``).
 
+Release 1.6
+-----------
+
+Run ``drc_extra_r47`` (``make drc-extra`` at commit 859190a) took the filled GDS of
+``flow_r47``, the layout of the record run ``signoff_r35``, whose DEF is the same file
+as that of ``flow_r48`` (the release run ``signoff_r36``)::
+
+  PASS  drc          3 of 3 items passed, 1821 s
+          note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
+          note: density was not checked
+
+The GDS matched the database, and the decks ran 862 rules to the end with no marker.
+The run took 30 minutes on 3 cores, beside the release run.
+
 Release 1.5
 -----------
 

@@ -305,6 +305,27 @@ The release run ``signoff_r32`` on the same RTL and testbench counted 28 of 30 a
 of 20: mutant 9, a survivor of ``signoff_r31``, was proved equivalent there, and 19, 23,
 105 and 108 survived.
 
+Release 1.6
+-----------
+
+Release 1.6's RTL moved the draw again. The record run ``signoff_r35`` (RTL of
+931eb37, testbench of b4135c8 with the new parts of ``errors``, ``low_speed`` and
+``periodic_out``) caught 27 of 30 in the default draw, 5 others proved equivalent, and
+18 of 20 in the control draw, 1 proved equivalent and 109 and 110 set aside by rule and
+drawn again. The survivors were 9 (``receiving`` of ``utmi_rx`` never reset), 19
+(``both_rst_n`` stuck at 1) and 23 (``seg_count_q`` never reset) of the default draw,
+and 105 (``start_q`` of ``np_buffers`` never reset) and 108 (bit 1 of ``FRAME_BITS``)
+of the control draw, all of the kinds that survived in earlier releases, and the
+reasoning above holds for them. The release run ``signoff_r36`` on the same RTL and
+testbench drew the same mutants with the same verdicts.
+
+Since release 1.6 a bit-stuffing violation at J also marks ``rx_bad`` and the receive
+goes on to the EOP, so ``rx_bad`` decides violations at both levels. Its data-state arm
+was drawn again as mutant 32 (``serial_engine.sv:473``) and ``errors`` caught it. No
+mutant of either draw falls on a line that the mend changed. The mend's two changes
+undone together are release 1.5's RTL, on which ``errors``, ``low_speed`` and
+``periodic_out`` fail (``runs/rtl_changes.rst``, Release 1.6).
+
 After release 1.5: a cut left by a bad token
 ---------------------------------------------
 

@@ -35,3 +35,4 @@ flow_r41,8202,-1.3,96.9,-3.2,met
 flow_r43,8367,-1.5,95.8,-3.3,met
 flow_r45,8367,-1.5,95.8,-3.3,met
 flow_r47,7986,-1.2,96.3,-2.8,met
+flow_r48,7986,-1.2,96.3,-2.8,met

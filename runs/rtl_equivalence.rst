@@ -136,6 +136,9 @@ netlist's own RTL is unchanged.
    * - ``rtl_eq_r7``
      - ``make rtl-equivalence``, RTL of release 1.5 (commit 1e0152d, 254 gates)
      - both equivalent, 32 s with synthesis
+   * - ``rtl_eq_r8``
+     - ``make rtl-equivalence``, RTL of release 1.6 (commit 931eb37, 254 gates)
+     - both equivalent, 30 s with synthesis
    * - ``rtl_eq_bad_r3``
      - ``make rtl-equivalence-bad``: the microframe timer's count gate misses every SOF after the first
      - own RTL equivalent; against open gates no answer, the search for a relation out of its share at 2,395 s

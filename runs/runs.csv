@@ -117,3 +117,6 @@ flow_r46,release 1.6 RTL (931eb37) to GDS from an empty build folder,0.895,0.000
 signoff_r34,record sign-off of flow_r46 (bench of 931eb37): SIGNOFF PASS; 16 of 17 steps passed, fill bound failed on shift hold (-0.0045 ns); record not committed,0.953,,0.016,0,0,
 flow_r47,release 1.6 RTL to GDS at commit b4135c8 (ECO repairs shift hold); same stages as flow_r46 up to the ECO,0.895,0.000,0.092,0,0,
 signoff_r35,record sign-off of flow_r47 (bench of b4135c8): SIGNOFF PASS; 17 of 17 steps passed,0.953,,0.085,0,0,
+flow_r48,release 1.6 layout in a clean clone of 859190a; same DEF as flow_r47,0.895,0.000,0.092,0,0,
+drc_extra_r47,extra DRC rules on flow_r47 (filled GDS),,,,,0,
+signoff_r36,release sign-off of flow_r48 (same DEF as flow_r47): SIGNOFF PASS; 17 of 17 steps passed,0.953,,0.085,0,0,

@@ -115,3 +115,7 @@ flow_r47,synthesis,-0.135,0.050,0.895,0.895,-1.030,-1.030,yes,no
 flow_r47,placement,0.946,0.100,0.895,0.895,0.051,0.051,yes,no
 flow_r47,clock_tree,1.123,0.350,0.895,0.895,0.228,0.228,yes,no
 flow_r47,global_route,0.815,0.050,0.895,0.895,-0.080,-0.080,yes,no
+flow_r48,synthesis,-0.135,0.050,0.895,0.895,-1.030,-1.030,yes,no
+flow_r48,placement,0.946,0.100,0.895,0.895,0.051,0.051,yes,no
+flow_r48,clock_tree,1.123,0.350,0.895,0.895,0.228,0.228,yes,no
+flow_r48,global_route,0.815,0.050,0.895,0.895,-0.080,-0.080,yes,no

@@ -12,7 +12,7 @@ clock; the PHY and its PLL sit in the notch. The specification is in `doc/`
 
 ![routed block](doc/layout.png)
 
-The routed block of layout `flow_r43`, which release 1.5 was built from. Flops, clock
+The routed block of layout `flow_r47`, which release 1.6 was built from. Flops, clock
 gates and SRAMs are coloured by unit: ports 0 to 3 green, yellow, cyan and magenta,
 the four serial engines red above their pins on the south edge, the complete-split
 matcher purple, the FIFOs and UTMI+ units dark green, and the other units blue. Logic
@@ -30,44 +30,42 @@ edge and the UTMI+ pins and clocks on the notch's west edge.
 | 1.3 | bff7809 (the commits after it add records and documents) | `signoff_r25` | `flow_r36`, the same DEF as `flow_r35` |
 | 1.4 | ad90970 (the commits after it add records and documents, and bring the coverage quoted in the density rows of `signoff/pending` to the new layout) | `signoff_r28` | `flow_r39`, the same DEF as `flow_r38` |
 | 1.5 | 4d2bbc7 (the commits after it add records and documents, and bring the coverage quoted in the density rows of `signoff/pending` to the new layout) | `signoff_r32` | `flow_r44`, the same DEF as `flow_r43` |
+| 1.6 | 859190a (the commits after it add records and documents) | `signoff_r36` | `flow_r48`, the same DEF as `flow_r47` |
 
-Release 1.5 mends one fault of release 1.4's RTL in the lanes' receive path and
-changes nothing else (`runs/rtl_changes.rst`, Release 1.5). A K of a few bit times on an
-idle classic bus, a packet that a device begins and abandons, left the port's receiver
-in its data state, which only an SE0 ended, so that lane started nothing more on its
-port, SOFs and keep-alives included. The serial engine now ends a receive as an error
-once the line has stayed at J for 7 bit times, and abandons any receive 2^17 clk_core
-cycles after it began, whatever the lane is doing. An EOP that follows an abandoned
-packet is received as an EOP without its packet, so the rest before the lane's next
-start still counts from it, and an SE0 of 9 bit times or more (a reset or a detach)
-ends a receive. Release 1.4 mended a periodic start chosen just before its tick into
-a+3, and release 1.3 six faults of release 1.2, listed in the same record.
+Release 1.6 mends two faults of release 1.5's RTL in the lanes, both of which lost or
+damaged data on the classic bus, and changes nothing else (`runs/rtl_changes.rst`,
+Release 1.6). The serial engine ended a receive once the line had stayed at J for 7
+bit times, which is also a bit-stuffing violation at J, so a device packet damaged by
+one wrong bit was cut there and the lane drove its retry into the rest of it. A
+receive now ends on an idle line only after 16 bit times of J, longer than the 14 that
+one wrong bit can give, so such a packet is received to its EOP as an error and the
+retry keeps the rest between transactions. And an end chunk of a long isochronous OUT
+appended just as the lane took up its entry left the lane following the queue head, so
+the packet underran after its bytes, or went out empty with a good CRC16. Every
+isochronous OUT is now shown to the lane while it runs, and the lane follows it.
+Releases 1.3 to 1.5 mended the faults listed in the same record.
 
-A new part of the bench run `low_speed` lets idle devices drive K for 3.5 bit times on
-a low-speed and a full-speed port and for 8 clk_core cycles on another full-speed port.
-The next frame start must give each port its keep-alive or SOF within 24 clk_core
-cycles, and a transfer on each port must return its data. It fails on release 1.4's
-RTL and passes on release 1.5's. Device answers whose bit-stuffing violation holds the
-line at K (`stuffone:N:k`) were added to `errors` and `low_speed` for a mutant that
-missed such a violation. The mend adds four 17-bit receive ages with a clock gate
-each, registers that the spare groups cannot supply outside the clock tree, so the
-block was laid out again from synthesis, and no ECO in metal was written.
+New last parts of the bench runs `errors`, `low_speed` and `periodic_out` fail on
+release 1.5's RTL and pass on release 1.6's. In the first two, device answers hold J
+for 7 to 13 ones and go on to their EOP (`stuffone:N:j`), and each retry must begin 44
+to 45 clk_core cycles (216 to 220 at low speed) after the device's EOP
+(`retry=timed`). In `periodic_out`, end chunks are placed one clk_utmi cycle apart
+across the lane's take-up of their entry (`ss ... align=`), and each packet must carry
+every byte with a good CRC16. The mend adds 16 flops on the free clock, which the
+spare groups cannot supply inside the clock tree, so the block was laid out again from
+synthesis. No ECO in metal was written for this or any earlier release, so no metal
+script or patch is left in the tree. The flow's ECO stage now also repairs hold in
+`shift`, since the first layout of the mended RTL (`flow_r46`) failed the fill bound
+there (`runs/signoff_r34.rst`).
 
-Its release run `signoff_r32` (`make signoff RELEASE=1` in a clean clone of 4d2bbc7
+Its release run `signoff_r36` (`make signoff RELEASE=1` in a clean clone of 859190a
 placed beside the locked limits) gave SIGNOFF PASS under the release bars: nothing
 pending in the main configuration, and the lock, the goals (the power target among
-them) and the record of `signoff_r31` compared. The density configuration ran the
+them) and the record of `signoff_r35` compared. The density configuration ran the
 kit's main and density rules and LVS on the same filled GDS and failed only on its rows
 in `signoff/pending` (below). All 17 steps of `make signoff` passed, the fill bound
-among them. Its layout `flow_r44` has the same DEF as `flow_r43`, on which the record
-run `signoff_r31` (`make signoff RECORD=1`) measured the figures in the tables below.
-
-After release 1.5 the bench run `errors` has a last part on bad complete-split tokens
-(Limited or open, below), and the RTL is release 1.5's. The run
-`signoff_r33` (`make signoff` at commit 67bf4d0, layout `flow_r45`, the same DEF as
-`flow_r43`) gave SIGNOFF PASS with that bench, all 17 steps passed, and every figure of the
-tables equal to `signoff_r31`'s but the mutants and the bench's time
-(`runs/signoff_r33.rst`).
+among them. Its layout `flow_r48` has the same DEF as `flow_r47`, on which the record
+run `signoff_r35` (`make signoff RECORD=1`) measured the figures in the tables below.
 
 ## Targets and results
 
@@ -75,31 +73,31 @@ tables equal to `signoff_r31`'s but the mutants and the bench's time
 |---|---|---|---|
 | upstream intake with all four classic buses busy | 100% | 100% | bench `workload` |
 | complete-split response, token in to first response byte out | at most 16 clk_core cycles | 13 in the workload; 16 at most over every run, with rx_active held 7 cycles | bench |
-| workload power, typical corner | at most 24.9 mW, the gating plan's target (Specification, Clock gating), and at least 15% below release 1.1 (30.4 mW) | 23.50 mW, 34.3% below release 1.1 | `signoff_r31` goals |
-| clk_core 120 MHz, clk_utmi 60 MHz: setup at the slow corner | met | +0.684 ns `func`, +2.473 ns `shift` | `signoff_r31` |
-| hold at the fast corner | met | +0.048 ns `func`, +0.048 ns `shift` | `signoff_r31` |
-| setup and hold with the fill tied to ground | met | met: sign-off's worst slack less the largest loss of any endpoint is +0.080 ns of setup (`g_port[3].u_tt_port.req_done` loses 0.604 ns) and +0.021 ns of hold | `make fill-bound` in `signoff_r31` |
-| port budgets: UTMI+ 6.7 ns, transceivers 4.2 and 4.6 ns, sideband 3.75 ns | met | met in both modes at both corners | `signoff_r31` |
-| port registers' clock arrival | within 300 ps of the mean (plan, Clock tree) | 170 ps at most, both clocks at every corner | `signoff_r31` |
-| cells (logic, no buffers, ties or spares) | 37,240 planned at PERIODIC_ENTRIES = 6 (plan, Size); bar 60,000 | 38,319, with the gates of release 1.2 and the mends of releases 1.3 to 1.5 | `flow_r43` synthesis |
-| starting utilization over the L | 52% | 52.0% (cells with scan flops, and macros) | `flow_r43` synthesis count |
-| outline, bounding box | at most 3,870,000 um² | 3,869,985 um² | `signoff_r31` goals |
-| static IR drop | 3% per rail | 0.045% (0.54 mV) at the chip's TopMetal2 feed crossings | `signoff_r31` |
-| layer RC at global route: mean of nets over 100 um | within 10% | -1.5% | `flow_r43` |
-| layer RC at global route: nets within 20% | 95% | 95.8% | `flow_r43` |
-| routed, extracted setup slack, before the ECO, against the global-route prediction less its margin | no worse | +0.717 ns against at least +0.444 ns; the ECO left the slack as it was | `flow_r43` |
-| stage margins (synthesis, placement, clock tree, global route) | derived from the record | derived with `flow_r32` in the basis (clock tree 0.350 ns) and judged on layouts outside it: every stage held on `flow_r33`, `flow_r35`, `flow_r38` and `flow_r41`. On `flow_r37`, the first layout of release 1.4's RTL, placement lost 0.229 ns against its 0.100 ns and the clock tree 0.400 ns against its 0.350 ns. On `flow_r43`, the layout of release 1.5, placement lost 0.213 ns against its 0.100 ns, and the clock tree held with 0.341 ns of its 0.350 ns | `runs/stage_margins.csv` |
-| `shift` setup in the flow | at least 0.85 ns after the tree, at global route and after the ECO | +2.885, +2.420 and +2.423 ns | `flow_r43` |
-| DRC and LVS | clean | clean on the filled GDS: IHP's main rules and LVS in `signoff_r31` and `signoff_r32`, the extra rules on the same layout | `signoff_r31`, `runs/drc_extra.rst` |
-| density over the L | the kit's rules | every rule but TM2.c, and the six windows over the notch, which the deck counts as empty (below) | `signoff_r31` density run, `make fill-check` |
-| spare cells | 1 to 2% of logic cells, every cell within about 150 um | 760 cells, 1.98%, in 81 groups; 138.9 um at most | `make spare-reach` in `signoff_r31` |
-| clock gates beside their flops | within 50 um of the flops' box | 6.7 um at most, 242 of 254 inside the box | `make gate-placement` in `signoff_r31` |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in `signoff_r31`; 28 of 30, 18 of 20 in `signoff_r32` and `signoff_r33` | `signoff_r31`, `signoff_r32`, `signoff_r33` |
-| coverage of lines and branches | 90% | 97.6%, 90.2% | `signoff_r31` |
-| scan shift through all nine chains | every bit | no mismatch | `make scan-shift` in `signoff_r31` |
-| no unknown control output after reset | none | none, RTL and netlist | `make four-state` in `signoff_r31` |
-| clock gates change no function | proved | proved against the same RTL with every gate open, the gates read as enables | `make rtl-equivalence` (`rtl_eq_r7`) |
-| hand-off views read back | within 2% of the period | worst slacks within 1.1 ps of sign-off's in both modes at every corner, model port slacks within 40 ps of the flat ones, SPEFs identical to sign-off's, supply netlist and antenna figures matching | `make handoff-readback` in `signoff_r31` |
+| workload power, typical corner | at most 24.9 mW, the gating plan's target (Specification, Clock gating), and at least 15% below release 1.1 (30.4 mW) | 23.84 mW, 33.4% below release 1.1 | `signoff_r35` goals |
+| clk_core 120 MHz, clk_utmi 60 MHz: setup at the slow corner | met | +0.953 ns `func`, +1.306 ns `shift` | `signoff_r35` |
+| hold at the fast corner | met | +0.085 ns `func`, +0.085 ns `shift` | `signoff_r35` |
+| setup and hold with the fill tied to ground | met | met: sign-off's worst slack less the largest loss of any endpoint is +0.211 ns of setup (`g_port[3].u_tt_port.u_xact.total_count[3]` loses 0.742 ns) and +0.064 ns of hold | `make fill-bound` in `signoff_r35` |
+| port budgets: UTMI+ 6.7 ns, transceivers 4.2 and 4.6 ns, sideband 3.75 ns | met | met in both modes at both corners | `signoff_r35` |
+| port registers' clock arrival | within 300 ps of the mean (plan, Clock tree) | 110 ps at most, both clocks at every corner | `signoff_r35` |
+| cells (logic, no buffers, ties or spares) | 37,240 planned at PERIODIC_ENTRIES = 6 (plan, Size); bar 60,000 | 38,352, with the gates of release 1.2 and the mends of releases 1.3 to 1.6 | `flow_r47` synthesis |
+| starting utilization over the L | 52% | 52.0% (cells with scan flops, and macros) | `flow_r47` synthesis count |
+| outline, bounding box | at most 3,870,000 um² | 3,869,985 um² | `signoff_r35` goals |
+| static IR drop | 3% per rail | 0.050% (0.60 mV) at the chip's TopMetal2 feed crossings | `signoff_r35` |
+| layer RC at global route: mean of nets over 100 um | within 10% | -1.2% | `flow_r47` |
+| layer RC at global route: nets within 20% | 95% | 96.3% | `flow_r47` |
+| routed, extracted setup slack, before the ECO, against the global-route prediction less its margin | no worse | +0.895 ns against at least +0.765 ns; the ECO, which added hold buffers in `shift`, left the setup slack as it was | `flow_r47` |
+| stage margins (synthesis, placement, clock tree, global route) | derived from the record | derived with `flow_r32` in the basis (clock tree 0.350 ns) and judged on layouts outside it: every stage held on `flow_r33`, `flow_r35`, `flow_r38` and `flow_r41`. On `flow_r37`, the first layout of release 1.4's RTL, placement lost 0.229 ns against its 0.100 ns and the clock tree 0.400 ns against its 0.350 ns. On `flow_r43`, the layout of release 1.5, placement lost 0.213 ns against its 0.100 ns. On `flow_r47`, the layout of release 1.6, every stage held, placement with 0.051 ns of its 0.100 ns and the clock tree with 0.228 ns of its 0.350 ns | `runs/stage_margins.csv` |
+| `shift` setup in the flow | at least 0.85 ns after the tree, at global route and after the ECO | +1.849, +1.257 and +1.264 ns | `flow_r47` |
+| DRC and LVS | clean | clean on the filled GDS: IHP's main rules and LVS in `signoff_r35` and `signoff_r36`, the extra rules on the same layout | `signoff_r35`, `runs/drc_extra.rst` |
+| density over the L | the kit's rules | every rule but TM2.c, and the six windows over the notch, which the deck counts as empty (below) | `signoff_r35` density run, `make fill-check` |
+| spare cells | 1 to 2% of logic cells, every cell within about 150 um | 760 cells, 1.98%, in 82 groups; 141.1 um at most | `make spare-reach` in `signoff_r35` |
+| clock gates beside their flops | within 50 um of the flops' box | 8.2 um at most, 237 of 254 inside the box | `make gate-placement` in `signoff_r35` |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in `signoff_r35` and `signoff_r36` | `signoff_r35`, `signoff_r36` |
+| coverage of lines and branches | 90% | 97.5%, 90.1% | `signoff_r35` |
+| scan shift through all nine chains | every bit | no mismatch | `make scan-shift` in `signoff_r35` |
+| no unknown control output after reset | none | none, RTL and netlist | `make four-state` in `signoff_r35` |
+| clock gates change no function | proved | proved against the same RTL with every gate open, the gates read as enables | `make rtl-equivalence` (`rtl_eq_r8`) |
+| hand-off views read back | within 2% of the period | worst slacks within 1.9 ps of sign-off's in both modes at every corner, model port slacks within 13 ps of the flat ones, SPEFs identical to sign-off's, supply netlist and antenna figures matching | `make handoff-readback` in `signoff_r35` |
 
 The block is flat, so there is no separate flat-timing script: sign-off's timing is
 already the flat timing.
@@ -136,8 +134,8 @@ Power target), and sign-off holds the figure to it as a goal. The largest groups
 on the free clock load a new value in every cycle and have no load condition to gate:
 the lane's descriptor copies in `tt_port`, the SRAM wrappers' registers, the
 microframe timer's copies for the ports and the periodic table's head registers. They
-hold 2,883 flops in release 1.5, whose clock pins take 13.5 mW of the 23.5 mW
-(`signoff_r31`).
+hold 2,899 flops in release 1.6, whose clock pins take 13.6 mW of the 23.8 mW
+(`signoff_r35`).
 
 ## Hand-off views
 
@@ -163,15 +161,15 @@ on TopMetal2.
 
 ## Spare cells
 
-The block holds 81 spare groups (`spare_` prefix) for changes in metal only: 72 on a
+The block holds 82 spare groups (`spare_` prefix) for changes in metal only: 73 on a
 308 um by 231 um lattice over the core rows of both arms, round the engines' regions
 and along the paths of the ports' nets, and one at each serial engine along the south
-edge, each port scheduler and the complete-split matcher. They hold 162 `sg13g2_inv_1`,
-81 `sg13g2_buf_2`, 28 `sg13g2_buf_4`, 109 `sg13g2_nand2_1`, 109 `sg13g2_nor2_1`, 81
-`sg13g2_a21o_1`, 28 `sg13g2_a22oi_1`, 81 `sg13g2_mux2_1` and 81 `sg13g2_dfrbp_1`, with
-218 `sg13g2_tielo` holding their inputs low. The spare flops stand outside the clock
+edge, each port scheduler and the complete-split matcher. They hold 164 `sg13g2_inv_1`,
+82 `sg13g2_buf_2`, 26 `sg13g2_buf_4`, 108 `sg13g2_nand2_1`, 108 `sg13g2_nor2_1`, 82
+`sg13g2_a21o_1`, 26 `sg13g2_a22oi_1`, 82 `sg13g2_mux2_1` and 82 `sg13g2_dfrbp_1`, with
+216 `sg13g2_tielo` holding their inputs low (layout `flow_r47`). The spare flops stand outside the clock
 tree and the scan chains, so a change that adds registers, such as the mends of
-releases 1.4 and 1.5, is laid out again from synthesis. A change of logic alone is the
+releases 1.4 to 1.6, is laid out again from synthesis. A change of logic alone is the
 one to be made on them by an ECO stage in metal only. The integration notes (Spare
 cells) give the groups' mix and reach.
 
@@ -180,7 +178,7 @@ cells) give the groups' mix and reach.
 Closed: the specification, the protocol models and the design reviews (DR-1 to DR-15,
 R1.1-1 to R1.1-5 and R1.2-1 to R1.2-10 in `doc/design_review.rst`); the RTL of every
 unit at full size, with the clock gates of release 1.2 and the mends of releases 1.3
-to 1.5;
+to 1.6;
 the testbench, its reference model and the reset-domain check; the constraints for
 `func` and `shift`; the flow from synthesis to GDS on the L floorplan, with the serial
 engines bound under their pins, every SRAM 10 um inside the outline, gates placed
@@ -188,14 +186,14 @@ beside their flops, spare groups, metal and front-end fill, the usage-band capac
 estimate, the two-pass detailed route and the timing of `shift` at every repair stage;
 the stage margins derived from the record and judged on layouts outside their basis;
 the workload's power report; the chip's supply feed rule; the hand-off views with
-sign-off's parasitics; releases 1.0 to 1.5.
+sign-off's parasitics; releases 1.0 to 1.6.
 
 Open:
 
 - Three functional cases of release 1.1 read against chapter 11 of the USB 2.0
   specification (F1 to F3 in the review table): the ERR answer to a periodic
   complete-split that matches no entry, the classic frame's start, and six periodic
-  entries per port against the host's budget. Releases 1.3 to 1.5 changed function
+  entries per port against the host's budget. Releases 1.3 to 1.6 changed function
   only by their mends, none of which touches these cases, and a departure is to be
   changed in metal on the spares.
 
@@ -205,29 +203,24 @@ Pending (`signoff/pending`), all under the density configuration:
   layer, and the chip meets it.
 - AFil.g2 and M1Fil.h to M5Fil.h, six 800 um windows each (five on Metal5), all over
   the notch: the kit's deck counts a window's part outside the L as empty. The rows
-  start with 'tool:', and were tried again in `signoff_r31` and `signoff_r32` with the
+  start with 'tool:', and were tried again in `signoff_r35` and `signoff_r36` with the
   same result. The fill check's windows rule stands in and passes, with every window
-  inside the L at 29.8% or more on each layer. The chip judges these windows with the
+  inside the L at 31.7% or more on each layer (`flow_r47`). The chip judges these windows with the
   PHY in place.
 
 No locked limit was found to misstate the requirements.
 
 Limited or open, each stated where it applies:
 
-- The mutants are drawn from the RTL's text, so release 1.5's draw differs from
-  release 1.4's. In `signoff_r31`, mutants 9 (`receiving` of `utmi_rx` never reset),
-  19 (`both_rst_n` stuck at 1) and 23 (`seg_count_q` never reset) of the default draw
-  and 105 (`start_q` of the buffers never reset) and 108 (bit 1 of `FRAME_BITS`) of the
-  control draw survived. In the release run `signoff_r32` mutant 9 was proved
-  equivalent, so it counted 28 of 30 and 18 of 20. In the record run of the first form
-  of the mend, `signoff_r29`, mutant 32 missed a bit-stuffing violation that holds the
-  line at K, and the answers with such a violation were added to `errors` and
-  `low_speed` for it. In `signoff_r31` the same mutation was drawn again and `errors`
-  caught it.
-  The others are of the kinds that survived before, answered by their assertions or by
-  reasoning (`runs/mutants.rst`). Release 1.3's mutant 33 (a Clear_TT_Buffer that
-  meets a running transaction no longer discards its result) was not drawn this time,
-  and the testbench gap it showed is still open.
+- The mutants are drawn from the RTL's text, so release 1.6's draw differs from
+  release 1.5's. In `signoff_r35` and `signoff_r36` mutants 9 (`receiving` of
+  `utmi_rx` never reset), 19 (`both_rst_n` stuck at 1) and 23 (`seg_count_q` never
+  reset) of the default draw and 105 (`start_q` of the buffers never reset) and 108
+  (bit 1 of `FRAME_BITS`) of the control draw survived, the kinds that survived
+  before, answered by their assertions or by reasoning (`runs/mutants.rst`). No mutant
+  of either draw falls on a line that the mend of release 1.6 changed. Release 1.3's
+  mutant 33 (a Clear_TT_Buffer that meets a running transaction no longer discards its
+  result) was not drawn this time, and the testbench gap it showed is still open.
 - The last part of `errors` sends bad complete-split tokens on answers without data
   bytes and on 2- and 3-byte answers already passed to the transmitter, each followed by
   a data answer. It fails on a change of line 584 of `csplit_matcher.sv` that marks a
@@ -237,7 +230,17 @@ Limited or open, each stated where it applies:
   token that proves bad in the very cycle in which the last byte is taken is met twice
   in that part, at one gap each, and a change of the run's PHY settings can move it off.
   The sign-off command has not drawn the change, so no sign-off run counts it.
-- Branch coverage is 90.2%, just over its bar of 90%, because the gated registers of
+- The last parts of `errors` and `low_speed` reach 7 to 13 ones at J, since one stuffed
+  zero sent as a one holds J for 13 at most, so a bound of the idle line at 14 or 15
+  ones would pass them. Their retry check allows the Interface chapter's 216 to 220
+  cycles at low speed, while the RTL gave 219.0 to 219.9 in a scratch sweep of the
+  EOP's phase, so a fault that moves that retry up to 3 cycles earlier passes it.
+  Retries behind a PRE have no figure and are not timed, and the retries of the other
+  runs are not marked for the check.
+- The last part of `periodic_out` meets the lane's take of the entry within about 3
+  cycles at one or two of its 14 steps on each port, and relies on port 4's entry
+  taking table slot 0, the lowest free one, which the bench does not see.
+- Branch coverage is 90.1%, just over its bar of 90%, because the gated registers of
   release 1.2 sit in blocks of their own whose branches repeat their conditions.
 - The clock-gate proof holds `scan_en` at 0. The 78 gates of release 1.1, whose
   registers load by the gate alone, are cells on both sides, and their enables rest on
@@ -249,10 +252,11 @@ Limited or open, each stated where it applies:
 - The flow puts no bound on nets that the fill couples strongly. With the fill
   grounded, sign-off's extraction reads 9.3% more wire capacitance in all, but up to
   84% more on single nets of over 20 fF, and a small cell that drives such a net slows
-  by far more than its share. On `flow_r43` the fill bound holds with +0.080 ns of
-  setup and +0.021 ns of hold left, while on release 1.4's layout it failed by 0.036 ns
-  (`runs/fill_bound.rst`), so its margin depends on the placement of each layout.
-- Found with the mends and left as they are, since no fault of releases 1.3 to 1.5
+  by far more than its share. On `flow_r47` the fill bound holds with +0.211 ns of
+  setup and +0.064 ns of hold left, while on release 1.4's layout it failed by 0.036 ns
+  of setup and on `flow_r46` by 0.0045 ns of `shift` hold (`runs/fill_bound.rst`), so
+  its margin depends on the placement of each layout.
+- Found with the mends and left as they are, since no fault of releases 1.3 to 1.6
   calls for a change: a Reset_TT whose lane clear meets a SOF still waiting for a busy
   lane cancels that SOF, and a late entry counts in `hc_tt_busy` until the lane drops
   it (`runs/rtl_changes.rst`, Releases 1.3 and 1.4). The receiver does not mark an EOP
@@ -262,12 +266,24 @@ Limited or open, each stated where it applies:
   transfer, not to the bit, and tries K lengths of 8, 35 and 280 clk_core cycles. The
   2^17-cycle abandon, the SE0 bound and every K length from 1 to 400 cycles ran only
   in a scratch probe of one port (`runs/rtl_changes.rst`, Release 1.5).
-- Found by that probe and left as they are: a device answer whose bit-stuffing
-  violation holds the line at J and whose EOP comes 3 or more full-speed bit times (2
-  or more low-speed) after the seventh J can meet the lane's next packet; a device that
-  goes on toggling without an EOP holds its port as babble does; and on a full-speed
-  port the receiver keeps the low-speed bit timing of the last transaction through a
-  PRE, so a full-speed K there holds the lane for up to 602 cycles.
+- Found by that probe and left as they are: a device that goes on toggling without an
+  EOP holds its port as babble does, and on a full-speed port the receiver keeps the
+  low-speed bit timing of the last transaction through a PRE, so a full-speed K there
+  holds the lane until 16 low-speed bit times of J have passed, up to about 1,325
+  cycles (the low-speed figure of a scratch bench of the serial engine alone,
+  `runs/rtl_changes.rst`, Release 1.6; the PRE case itself was not run again).
+- A device packet that holds J for 16 ones or more and then goes on, which takes two
+  wrong bits or more, is cut at the 16th one, and the lane's rest counts from there, so
+  its next packet can meet the rest of the device's packet (read in the RTL, and the cut
+  seen in that scratch bench).
+- On `flow_r47` the router warns, at global route and again after the ECO, that
+  switching neighbours could move two nets of the raw reset trees by 0.63 and 0.69 of
+  the supply (`rst_core_n` and `rst_utmi_n` on their way to the reset synchronizers and
+  the OR of both resets). Each is a single wire of about 1.1 to 1.3 mm on Metal2 to
+  Metal5 between two slew buffers placed on either side of port 1's SRAMs, which it
+  routes round. No sign-off check measures crosstalk, and neither the warning nor a
+  cure (a buffer at the SRAM's corner, or wider spacing) was taken further. The
+  release 1.5 layout gave no such warning.
 - A run whose port hangs waits in its last `sync` beyond the watchdog, so such a run
   ends on the watchdog after its real errors. From the second part of a run, the
   model's tick forecasts leave out the SOFs given with `at=`, which `restart` clears.
@@ -282,26 +298,26 @@ Limited or open, each stated where it applies:
 - Only the serial engines and the hub sideband are bound to regions. Binding the
   upstream units beside their pins, or whole lanes, overflowed the global route
   (`runs/flow_r16.rst`); the plan says where the free units land.
-- The bench's twelve runs took 144 s in all in `signoff_r31`, 122 s in
-  `signoff_r32` and 99 s in `signoff_r33`, with the new part of `errors` (7.3 s for that
-  run). `protocol_cases`, the longest (39 s and 33 s), and `periodic_in` (32 s
-  and 24 s) are about or under the 40 s that the sign-off command suggests for its
-  repeated runs. `make ci` took 47 minutes in a clean clone of commit 4d2bbc7 (`bash
+- The bench's twelve runs took 153 s in all in `signoff_r35` and 117 s in
+  `signoff_r36`, against 99 s in `signoff_r33` before the new parts of `errors`,
+  `low_speed` and `periodic_out` (`periodic_out` 18 s, from 4 to 5 s). `protocol_cases`
+  and `periodic_in` are the longest, about or under the 40 s that the sign-off command
+  suggests for its repeated runs. `make ci` took 47 minutes in a clean clone of commit 4d2bbc7 (`bash
   .ci/run`, 21 of 21 steps passed), beside the release run, with the mutants on 3 cores
   (`SIGNOFF_CORES=3`): the bench with its mutants took 43 of them, the proof of the
   clock gates 38 s. That is over the 20 minutes aimed at. In a clean clone of commit
   c78dbbc, with the new part of `errors` and the mutants on 12 cores, it took 18.5
   minutes (21 of 21 steps passed, the bench with its mutants 924 s).
-- Activ reaches 35.7% over the L against the kit's global minimum of 35%; the Activ
+- Activ reaches 35.75% over the L (`flow_r47`) against the kit's global minimum of 35%; the Activ
   fill goes only where no row stands.
 - The flow's extractor counts fill on no net and sign-off's does not. The flow's
   records are taken from the block without fill, and the fill's effect is bounded by
   `make fill-bound`, not extracted in sign-off.
-- In `shift`, the slow model of `scan_en` gives 0.58 ns more setup slack than the flat
+- In `shift`, the slow model of `scan_en` gives 0.48 ns more setup slack than the flat
   block, since a model cannot carry the bound without clock latency; the read-back
   prints that port's slack and does not compare it.
-- The shift floor of the flow rests on one layout (`flow_r27`), and hold in `shift`
-  is reported by the flow but not repaired.
+- The shift floor of the flow rests on one layout (`flow_r27`). Hold in `shift` is
+  repaired only by the ECO stage, with the same 0.05 ns floor as `func`.
 - The spare reach ignores obstacles: a fix that must route round an SRAM is longer.
 - Flow stages are redone when their inputs' dates change, not when a hook script
   changes; after editing a hook, clear from its stage (`make clean-<stage>`).
@@ -317,7 +333,10 @@ cycles after the clk_utmi edge at which the receive FIFO takes a SOF's end word.
 For release 1.5 a frame start that gives a port no SOF or keep-alive within 24 clk_core
 cycles fails at that point, and a case can let an idle device drive K (`kpulse`) or
 send a bit-stuffing violation at K (`stuffone:N:k`). After release 1.5, `errors` sends
-bad complete-split tokens on answers with no data byte left to send.
+bad complete-split tokens on answers with no data byte left to send. For release 1.6 a
+case can send a violation at J (`stuffone:N:j`), time a retry against the rest after
+the device's EOP (`retry=timed`), and place a start-split against a packet that a lane
+sends (`ss ... align=`).
 
 ## Using it
 
