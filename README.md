@@ -302,12 +302,9 @@ Limited or open, each stated where it applies:
   `signoff_r36`, against 99 s in `signoff_r33` before the new parts of `errors`,
   `low_speed` and `periodic_out` (`periodic_out` 18 s, from 4 to 5 s). `protocol_cases`
   and `periodic_in` are the longest, about or under the 40 s that the sign-off command
-  suggests for its repeated runs. `make ci` took 47 minutes in a clean clone of commit 4d2bbc7 (`bash
-  .ci/run`, 21 of 21 steps passed), beside the release run, with the mutants on 3 cores
-  (`SIGNOFF_CORES=3`): the bench with its mutants took 43 of them, the proof of the
-  clock gates 38 s. That is over the 20 minutes aimed at. In a clean clone of commit
-  c78dbbc, with the new part of `errors` and the mutants on 12 cores, it took 18.5
-  minutes (21 of 21 steps passed, the bench with its mutants 924 s).
+  suggests for its repeated runs. `make ci` took 20.9 minutes in a clean clone of commit f8a30f5 (`bash
+  .ci/run` with the mutants on 12 cores, 21 of 21 steps passed), of which the bench with
+  its mutants took 1,052 s, about the 20 minutes aimed at.
 - Activ reaches 35.75% over the L (`flow_r47`) against the kit's global minimum of 35%; the Activ
   fill goes only where no row stands.
 - The flow's extractor counts fill on no net and sign-off's does not. The flow's
